@@ -1,0 +1,411 @@
+Mugwort-MXU specification
+=========================
+
+Mugwort-MXU is an FP8 matrix unit for ASAP7 at 1.2 GHz (period 833 ps). Sixteen
+copies of one hardened tile, ``mxu_tile``, sit in a 4x4 grid under a control top,
+``mxu_top``. Each tile holds four lanes and each lane owns one FP32 output, so the
+array computes an 8x8 block of outputs per row group and performs 512
+multiply-accumulates per cycle. A 32x8 output block with K = 256 takes 128 cycles.
+
+This document is the plan of record: numbers, data flow, pipeline, control,
+resets, modes, floorplan, clocking and budgets. Port and register tables, and
+the outcome wherever two requests meet on one resource, are in the interface
+notes (*Mugwort-MXU interface*). The findings of the plan review and how each
+is covered are in *Mugwort-MXU design review*.
+
+Number formats
+--------------
+
+Operands are OCP FP8, E4M3 or E5M2, chosen per port by ``fmt_a`` and ``fmt_b``
+(0 is E4M3, 1 is E5M2). Each port also has a signed 5-bit layer bias
+(``bias_a``, ``bias_b``, -16 to +15) that is added to the exponent of every
+operand on that port. The bias is the AdaptivFloat exponent bias of the
+AdaptivFloat paper (section 3.1, "The AdaptivFloat format"). It replaces a
+multiplying scale with one small add per operand, ahead of the exponent compare.
+
+Every operand is decoded to a sign ``s``, a 4-bit integer significand ``m`` and
+an exponent ``e``, so that the finite value is ``(-1)^s * m * 2^e``. Both formats
+use four significand bits, so one 4x4 multiplier serves both.
+
+.. list-table:: Operand decode (byte ``x``, bias ``b``)
+   :header-rows: 1
+
+   * - format
+     - fields
+     - normal (E > 0)
+     - subnormal (E = 0)
+     - special
+   * - E4M3
+     - ``E = x[6:3]``, ``M = x[2:0]``
+     - ``m = 8 + M``, ``e = E - 10 + b``
+     - ``m = M``, ``e = -9 + b``
+     - NaN when E = 15 and M = 7; no infinity
+   * - E5M2
+     - ``E = x[6:2]``, ``M = x[1:0]``
+     - ``m = 8 + 2M``, ``e = E - 18 + b``
+     - ``m = 2M``, ``e = -17 + b``
+     - infinity when E = 31 and M = 0; NaN when E = 31 and M > 0
+
+An operand is zero when ``m = 0``. Subnormal inputs are exact. The finite
+exponent range is -9 to 5 for E4M3 and -17 to 12 for E5M2 before the bias, so
+``e`` lies in [-33, 27].
+
+Products
+~~~~~~~~
+
+Lane product ``k`` (k = 0 to 7) multiplies element ``k`` of its A row and of its
+B column. The significand product is ``P = m_a * m_b`` (8 bits, at most 225),
+the sign is ``s_a XOR s_b`` and the exponent is ``q = e_a + e_b``, in [-66, 54].
+A product is NaN when either operand is NaN, or one is infinity and the other is
+zero. It is infinity when either operand is infinity and it is not NaN.
+
+Accumulation
+~~~~~~~~~~~~
+
+Each step adds eight products to the FP32 accumulator of the row group (or to
+nothing, on the first K chunk of a block). The step is defined on integers, and
+the RTL and the reference model follow it bit for bit.
+
+1. Every finite nonzero term gets a top exponent ``T``. A product has
+   ``T = q + 7`` (the weight of bit 7 of ``P``, even when that bit is 0). The
+   accumulator, a normal FP32 number with biased exponent ``E_acc`` and
+   significand ``S_acc = 2^23 + fraction``, has ``T = E_acc - 127``. Zero
+   terms, and the accumulator on a first chunk, take no part.
+2. ``T_max`` is the largest ``T`` of the nonzero terms. With no nonzero term
+   the result is +0.
+3. Each term is placed in a 28-bit window whose most significant bit has weight
+   ``2^T_max``. A product starts as ``P << 20``, the accumulator as
+   ``S_acc << 4``, and each is shifted right by ``d = T_max - T``. Bits shifted
+   out are dropped (truncation of the magnitude), and ``d >= 28`` gives zero.
+4. The nine window magnitudes are summed with their signs into a signed integer
+   ``S``. Its magnitude is below 9 * 2^28, so 33 bits hold it.
+5. If ``S = 0`` the result is +0. Otherwise let ``p`` be the position of the
+   leading one of ``|S|``. The result exponent is ``T_max - 27 + p``. When
+   ``p <= 23`` the significand is ``|S| << (23 - p)`` and exact. When ``p > 23``
+   the significand is ``|S| >> (p - 23)`` rounded to nearest, ties to even,
+   from the bits shifted out. A carry out of the rounding gives significand
+   2^23 and adds one to the exponent.
+6. The result is packed as FP32 with the sign of ``S``.
+
+A zero result is always +0, whatever the signs of the terms.
+
+Special values: the result is the quiet NaN ``0x7FC00000`` when any product is
+NaN, the accumulator is NaN, or infinities of both signs are among the terms
+(products and accumulator). Otherwise it is infinity (``0x7F800000`` with the
+sign of the infinities) when any term is infinity. Only E5M2 operands can bring
+infinity or NaN in, and both are carried to the end of the block.
+
+FP32 range
+~~~~~~~~~~
+
+The largest product is 196 * 2^54 (57344 * 2^15 squared, with both biases at
++15), below 2^62. A sum of 2048 products and the rounding carry stay below
+2^73, so a finite result has an unbiased exponent of at most 72, and a biased
+exponent of at most 199. The smallest nonzero product is 2^-66 with
+``T = -59``. A nonzero result has ``p >= 0`` and ``T_max >= -59`` (or, with only
+the accumulator nonzero, ``T_max`` equals the exponent of an earlier result),
+so by induction every nonzero result has an unbiased exponent of at least -86,
+a biased exponent of at least 41. FP32 overflow and FP32 subnormal results
+therefore never occur, and the lane carries no logic for them. The flush of
+FP32 subnormals to zero holds by range.
+
+Data flow
+---------
+
+Every cycle in which the array advances on data it consumes one A beat and one
+B beat.
+
+- An A beat holds eight A rows of one row group, each row eight FP8 elements of
+  one K chunk: ``a_data[64*r +: 64]`` is row ``r``, byte ``k`` of the row is
+  element ``k``.
+- A B beat holds the eight B columns of the same K chunk: ``b_data[64*c +: 64]``
+  is column ``c``.
+- Beat ``n`` of a block carries row group ``g = n mod 4`` and K chunk
+  ``n div 4``. The north feeder sends each B chunk four times.
+- A block is 32 rows by 8 columns, with K from 8 to 2048 in steps of 8, and
+  takes K/2 beats. Block row ``8g + r`` is row ``r`` of the A beats of row group
+  ``g``.
+
+Tile (t, u), tile row ``t`` from the north and tile column ``u`` from the west,
+holds lanes (i, j), i and j in {0, 1}. Lane (i, j) computes block row
+``8g + 2t + i`` and column ``2u + j``. A rows 2t and 2t+1 go to the four tiles of
+tile row ``t``, and B columns 2u and 2u+1 to the four tiles of tile column ``u``.
+
+Broadcast is by feedthrough. A tile takes its A rows, the control bundle and
+its reset on the west edge and passes them unregistered to the east edge, and
+takes its B columns on the north edge and passes them to the south edge. One
+beat reaches all four tiles of a row or column in the same cycle.
+
+Results leave as 32 beats per block, each one block row of eight FP32 values
+(``res_data[32*c +: 32]`` is column ``c``), in row order 0 to 31.
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - T0
+     - tile input registers: A rows, B columns, control bundle, reset. A
+       transport stage that captures every cycle and is never frozen.
+   * - P1
+     - decode, 4x4 significand products, product exponents with both biases,
+       special-value flags
+   * - P2
+     - largest top exponent of the eight products
+   * - L1
+     - read the accumulator of the beat's row group, compare its exponent,
+       shift distances
+   * - L2
+     - align the eight products and the accumulator in the 28-bit window
+   * - L3
+     - signed sum of the nine terms
+   * - L4
+     - normalize, round, special values, write back
+
+The pipeline registers are those at the end of P1, P2, L1, L2 and L3. L4's
+result goes straight into the accumulator or shadow entry, so a beat that
+enters the P1 register on advance ``a`` reads its accumulator on advance
+``a + 2`` (L1) and is written on advance ``a + 5``.
+
+The control bit ``go`` in T0 is the advance. When it is 1, every pipeline
+register P1 to L4 takes its next value and L4 writes its result; when it is 0,
+all of them hold. The freeze is done by clock gates in the tile, one for each
+stage of each lane, enabled by T0's ``go``. An advance with ``idle`` set moves a
+bubble into P1, and a bubble writes nothing in L4.
+
+L1 to L4 form the accumulation loop. Each lane has four accumulator registers,
+one for each row group. The beat of row group ``g`` reads entry ``g`` in L1 and
+its L4 result is written to entry ``g`` at the end of L4. Between two beats of
+one row group there are always three others, so the write lands on the edge
+before the next read of the same entry, and idle advances between them only
+lengthen the gap. The first K chunk of a block adds to nothing in place of the
+accumulator. After the last K chunk of a row group, L4 writes the result into
+entry ``g`` of the shadow set (four FP32 values per lane) instead of the
+accumulator.
+
+Control bundle
+~~~~~~~~~~~~~~
+
+The top drives one control bundle for each tile row. It travels with the beat
+from the launch register, through T0, and the stage tags (``idle``, ``first``,
+``last``, group, formats and biases) move along the lane pipeline with the
+beat. Its fields and bit positions are in *Mugwort-MXU interface*. The drain
+fields act in T0's cycle, whether or not ``go`` is set.
+
+Top
+---
+
+Ingress
+~~~~~~~
+
+A port register at the pins captures ``a_valid``, ``a_data``, ``b_valid`` and
+``b_data`` every cycle. A beat is transferred in a cycle in which valid and
+ready are both 1 at the pins. Ready is a register at its pin. Behind each port
+register is a two-entry buffer that the port register bypasses when it is
+empty, so a beat can launch in the cycle after capture. Ready is 1 only while
+the buffer has room for every beat that can still arrive, so no beat is lost
+while ready is low. Each tile row has an A launch register (its two rows and
+its control bundle), and each tile column a B launch register (its two
+columns), loaded when the sequencer launches a beat.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer (northwest corner) joins A and B, counts row groups and K chunks
+against the applied K, and decides each cycle whether the array advances:
+
+- A data advance needs an A beat and a B beat and a valid configuration. It
+  pops both buffers and launches the beat with ``go = 1``.
+- Otherwise, an idle advance (``go = 1``, ``idle = 1``) is made when the last K
+  chunk of some row group is in the lane pipeline short of the shadow set.
+- Otherwise ``go = 0``.
+- Any advance is withheld while it would write a shadow entry whose previous
+  result has not been fully read out (shadow rule). A read issued in the same
+  cycle counts as read.
+
+The sequencer keeps a mirror of the tags of the five pipeline registers P1 to
+L3, shifted on each advance it launches, so it knows which advance writes each
+shadow entry. All launches reach the tiles in order and two cycles later, so
+the mirror is exact.
+
+Stall bound. A valid or a credit reaches the freeze of every pipeline register
+on the fourth clock edge after it reaches its port: port register (1), launch
+register (2), T0 (3), frozen stage (4). The feeders' skid buffers are sized for
+this.
+
+Idle advances mean that results never wait for the next block's operands.
+Reads need only credits, never an advance, and each shadow write waits only on
+reads of results written earlier, so the shadow rule cannot deadlock.
+
+Configuration and blocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The applied set (``fmt_a``, ``fmt_b``, ``bias_a``, ``bias_b``, K) and its tag
+are registers of the sequencer. A set arriving from the ring node is applied
+only when no block is open, that is, between the last beat of one block and
+the first beat of the next. A block uses one set throughout, and the set
+travels with each beat to the tiles. Until the core holds a valid set,
+``a_ready`` and ``b_ready`` stay 0.
+
+Drain
+~~~~~
+
+Rows leave in order 0 to 31. Row ``8g + 2t + i`` is read from entry ``g`` of
+lanes (i, 0) and (i, 1) of the four tiles of tile row ``t``. The sequencer
+issues one read per cycle while the row's shadow entry is full and a credit is
+held. A read sets the drain fields of every tile row's bundle. Two cycles
+later each tile's drain register loads its 64-bit slice, and the chain carries
+the four slices of each tile row, through the feedthroughs, to the east strip.
+There the four chains are captured, selected in two 2:1 stages (beside each
+pair of tile rows, then at mid-height), and registered into ``res_data`` and
+``res_valid`` at the pins. The selects travel from the sequencer with the
+read, through registers along the north and east strips.
+
+Credits: the counter resets to eight, the depth of the receiver. Each read
+takes one credit and each ``res_credit`` pulse returns one. A beat is sent only
+against a credit. The receiver is reset with the core domain and is empty when
+that reset ends, and it never grants credits of its own.
+
+``res_credit`` enters at the north end of the east edge and its port register
+is placed along the north strip, towards the sequencer, within its input
+window. The credit then reaches the sequencer's read and shadow decision in
+the next cycle, which keeps the four-edge bound.
+
+Register ring node
+~~~~~~~~~~~~~~~~~~
+
+The node (south strip, ``ring_clk`` domain) decodes 32-bit ring packets and
+forwards every beat one cycle later. Writes to this node's ID go to two staging
+registers, FORMAT and KLEN. A write to COMMIT copies the staged set and the
+16-bit data of the write (its tag) into a pending register. If the pending
+register is still full, the commit is refused and STATUS shows it. The pending
+set moves into the transfer register when no transfer is open, and a
+four-phase request and acknowledge handshake carries it to the core domain.
+The transfer register stays unchanged while the handshake is open, so the core
+samples it only after its synchronized request. The core acknowledges once it
+has applied the set, and the node then records the set's tag in APPLIED.
+Software starts a workload with a new set only after it reads back that set's
+tag in APPLIED. The last transferred set stays in the transfer register as the
+committed set.
+
+The core's valid flag is brought to the ring domain through a synchronizer.
+Whenever it is 0 and no transfer is open, the node transfers the committed set
+again. At power-up this sends the reset defaults (E4M3 on both ports, biases 0,
+K = 256, tag 0), so the unit runs without any ring write.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous at the pins. Each
+is synchronized in its own domain by a two-stage synchronizer, and all resets
+inside are synchronous. The core reset reaches the top's registers through
+pipelined reset registers and the tiles through the tile reset pins, which
+run with the control bundle. Reset is complete within eight clock cycles of
+the pin.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - core reset
+     - The block in progress is aborted and results not yet sent are lost.
+       Buffers empty, the mirror holds bubbles, the credit counter is eight,
+       and the applied set returns to its defaults with the valid flag 0.
+       While in reset, ``a_ready``, ``b_ready`` and ``res_valid`` are 0 and
+       ``res_credit`` is ignored. The ring node sees the valid flag low and
+       transfers the committed set again, and the readys rise once it is
+       applied. Feeders and receiver share the reset and restart at a block
+       boundary.
+   * - ring reset
+     - Ring registers return to their defaults: staging, pending, committed
+       set (the defaults, tag 0), STATUS and APPLIED. A transfer in flight is
+       dropped; the core keeps its applied set and goes on computing. While in
+       reset the node forwards and accepts nothing (``ring_out_valid`` is 0).
+       A later core reset alone then brings the defaults in.
+   * - both
+     - As at power-up.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - core
+     - ``clk``
+     - 0.833 ns
+     - 10 ns
+   * - ring
+     - ``ring_clk``
+     - 5.0 ns
+     - 10 ns
+
+The two clocks are asynchronous. In ``func`` ``scan_en`` is 0, in ``shift`` it
+is 1. Scan is full scan, with synchronous resets, because ASAP7 scan flops
+have no asynchronous reset. Each tile has four chains; the top stitches them
+through the four tiles of each tile column, which gives 16 chains, and adds
+four chains of its own core registers and one of ring registers, 21 in all.
+Clock gates are ICG cells behind a wrapper, with the test enable on
+``scan_en``. Synchronizers are behind a wrapper too, and no chain ends on a
+synchronizer's first stage.
+
+Sizes and floorplan
+-------------------
+
+Tile. Estimated at 4,300 scan flops and 23,000 other cells, about 3,900 um2,
+which at 58% utilization gives a core of about 82 um by 82 um. The outline is
+set from the synthesized area at 58% and kept near-square. A, the control
+bundle and the reset enter on the west edge at the same heights as their
+outputs on the east edge. The drain chain enters west and leaves east. B
+enters north and leaves south straight below. Clock and scan pins are on the
+south edge, the clock pin at the same place on every tile. Signals route on
+M2 to M6, with M1 and M2 rails, M5 and M6 straps and supply pins on M6.
+
+Top. Sixteen tiles in the same orientation, with channels of at most 10 um.
+Strips around the array hold the top's own cells: west (A ingress, launch
+registers beside each tile row), north (B ingress and launch registers above
+each tile column), northwest corner (sequencer), east (drain capture, select
+and result registers), south (ring node, resets, scan, clock entry). A pins
+for rows 2t and 2t+1 are on the west edge beside tile row ``t``; B pins for
+columns 2u and 2u+1 on the north edge above tile column ``u``; result pins at
+the middle of the east edge, with ``res_credit`` at its north end; ring, reset
+and scan pins on the south edge; ``clk`` within 20 um of the southeast corner.
+The top routes signals on M2 to M7, and over the tiles on M7 only. M8 and M9
+carry power, fed as bump points on M9 at a regular pitch.
+
+Clock. A trunk from the southeast clock pin along the south strip and up the
+central channel to the centre of the sixteen tile clock pins, on M6 and M7 at
+double width and spacing, then an H-tree to the tile clock pins, and branches
+to the strips balanced against the tile's internal latency.
+
+Budgets
+-------
+
+Timing. After 25 ps of setup uncertainty and 5% derates, a register-to-register
+path keeps about 700 ps of logic at SS. The longest broadcast path, from an A
+launch register through three tiles into the fourth tile's T0, crosses about
+320 um. Each tile's feedthrough is budgeted 95 ps at SS, pin to pin, with
+BUFx8 or stronger at the pins, and every T0 input must arrive by 500 ps after
+the launching edge (60% of the period). The drain chain has the same shape
+reversed: a tile's drain register, three feedthroughs, then the east capture.
+
+Clock. Insertion delay at most 600 ps and skew at most 100 ps over every
+register of both levels, measured flat: 200 ps inside the tile, from its clock
+pin to its registers, and 400 ps in the top.
+
+IR drop. Static drop is at most 3% of each rail, shared as 1% inside the tile
+and 2% in the top, because the two levels' drops add.
+
+Threshold voltage. SLVT is at most 25% of cells at each level. Synthesis uses
+LVT first, so flops and clock buffers are LVT.
+
+Cells. The tile is estimated at 27,000 cells and the top at 17,000 of its own.
+The sign-off ceilings are twice these.

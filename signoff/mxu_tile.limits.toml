@@ -1,0 +1,22 @@
+kind = "block"
+kit = "asap7"
+cells = 54000                      # twice the tile estimate of 27,000
+
+[limits]
+ir_drop_pct = 1.0                  # the tile's share of the 3% rail budget
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833                  # 1.2 GHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.025]
