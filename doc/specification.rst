@@ -101,8 +101,8 @@ FP32 range
 The largest product is 196 * 2^54 (57344 * 2^15 squared, with both biases at
 +15), below 2^62. A sum of 2048 products and the rounding carry stay below
 2^73, so a finite result has an unbiased exponent of at most 72, and a biased
-exponent of at most 199. The smallest nonzero product is 2^-66 with
-``T = -59``. A nonzero result has ``p >= 0`` and ``T_max >= -59`` (or, with only
+exponent of at most 199. The smallest nonzero product exponent is
+``q = -66``, with ``T = -59`` (the product itself is at least 2^-64). A nonzero result has ``p >= 0`` and ``T_max >= -59`` (or, with only
 the accumulator nonzero, ``T_max`` equals the exponent of an earlier result),
 so by induction every nonzero result has an unbiased exponent of at least -86,
 a biased exponent of at least 41. FP32 overflow and FP32 subnormal results

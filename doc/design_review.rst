@@ -1,0 +1,141 @@
+Mugwort-MXU design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from a reading of the plan and the
+requirements. Each finding below was shown by a concrete case. The table gives
+the case, its severity, the fix now in the specification, and the test or run
+that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The top starts with no credits and ignores them in reset. A receiver
+       that grants its depth right after ``rst_n`` rises loses them to the
+       slower internal reset release, the first block fills the shadow set,
+       the shadow rule withholds ``go`` and both readys fall for good. A core
+       reset in mid-drain loses credits the same way.
+     - serious
+     - The credit counter resets to the receiver depth of eight, credits are
+       only returned, and the receiver is reset with the core domain.
+     - ``test=core_reset``: reset in mid-drain, then two blocks to completion;
+       credit pulses in the first cycles after reset are ignored.
+   * - R2
+     - The ring programs E5M2, ``bias_a`` = +4 and K = 256, then ``rst_n``
+       pulses alone. The core returns to its defaults and every later block
+       is computed with them.
+     - serious
+     - A core reset clears the core's valid flag. The ring node sees it low
+       and transfers its committed set again, and the readys stay low until
+       the core holds a valid set.
+     - ``test=core_reset``: non-default set, reset in mid-traffic, a beat in
+       the first cycle ready allows; the same with a transfer open.
+   * - R3
+     - Formats and K need two ring writes. A block boundary between their
+       transfers runs blocks with new formats and old K, and which block
+       takes the change depends on the clock phases.
+     - serious
+     - Staging registers, one commit that transfers the whole set, the set
+       applied only between blocks, and the applied set's tag read back.
+     - ``test=config``: writes and a commit during K = 8 traffic; every block
+       wholly old or wholly new; a commit during an open transfer.
+   * - R4
+     - At K = 256 block b ends, block b+1 sends one beat and A stops. Row
+       group 0's last sum is one advance short of the shadow set, and all of
+       block b waits for A. Layers that chain deadlock.
+     - serious where layers chain
+     - Accumulators indexed by row group, so idle advances are safe. The
+       sequencer makes idle advances until every finished row group is
+       written.
+     - ``test=gap``: A stops after block b+1's first beat; all 32 rows of
+       block b arrive within the stated bound.
+   * - R5
+     - Against an ideal clock, ``res_data`` and the readys pass only with the
+       port registers clocked within about 320 to 355 ps, and inputs with a
+       0 ps minimum delay miss hold at FF by about 180 ps.
+     - serious as first read
+     - Port delays count from the mean clock arrival at the port registers,
+       which sit at their pins.
+     - Constraints use the mean arrival; top timing at SS and FF after the
+       clock tree (not yet run).
+   * - R6
+     - With M7 the only vertical layer over the tiles, a trunk to the array
+       centre and on to leaves on the tiles' south edges gives 465 to 760 ps
+       of insertion.
+     - moderate
+     - The trunk runs straight to the centre of the tile clock pins on M6 and
+       M7 at double width and spacing; 200 ps inside the tile, 400 ps in the
+       top.
+     - Flat latency and skew report after the top's clock tree (not yet run).
+   * - R7
+     - A feedthrough with BUFx4 at both pins takes about 105 ps at SS, so the
+       fourth tile's T0 input arrives at about 488 ps.
+     - moderate
+     - 95 ps per feedthrough with BUFx8 or stronger at the pins, and T0
+       arrival by 500 ps.
+     - The tile's feedthrough constraints; flat report into tile column 3
+       and tile row 3 (not yet run).
+   * - R8
+     - A 4:1 result select at the pins gathers each bit from four capture
+       rows over 276 um, about 512 vertical nets across an 11 um strip with
+       some 420 tracks.
+     - moderate
+     - Two 2:1 stages, beside each pair of tile rows and at mid-height, with
+       the result pins at the middle of the east edge.
+     - Global-route congestion map of the east strip (not yet run).
+   * - R9
+     - The largest product is below 2^62 and a sum of 2048 stays below 2^73,
+       and every nonzero result is at least 2^-86. Overflow and flush logic
+       in L4 could never switch, so its mutants would survive.
+     - moderate
+     - The specification derives the range; L4 has no overflow or flush
+       logic. E5M2 infinities and NaNs are still propagated.
+     - ``test=special``: K = 2048 with every operand at its largest and bias
+       +15, a lone smallest product at bias -16; the model's range cases.
+   * - R10
+     - At K = 256 ``rst_n`` pulses at beat 38. The feeders send beat 38
+       again afterwards, the sequencer counts it as beat 0, and every later
+       block is off by 38 beats.
+     - serious
+     - A core reset aborts the block in progress; feeders and receiver share
+       the reset and restart at a block boundary.
+     - ``test=core_reset``: the bench restarts its feeders and receiver with
+       ``rst_n`` and checks every block after the reset.
+   * - R11
+     - ``res_credit`` captured at the east edge must reach the sequencer in
+       the northwest and the launch registers within one cycle to keep the
+       four-edge stall bound: about 840 um from mid-height, 970 ps of wire
+       against 700 ps.
+     - serious
+     - ``res_credit`` enters at the north end of the east edge and its port
+       register is placed along the north strip towards the sequencer,
+       within its input window. The counter stays in the sequencer.
+     - Placed and routed top timing of the credit path (not yet run).
+   * - R12
+     - A commit waits behind an open transfer. Software then stages the
+       next set, and when the transfer closes the waiting commit copies the
+       new formats with the old K. A second commit during the wait is
+       undefined.
+     - serious
+     - The commit copies the staged set into a pending register at once.
+       While the pending register is full, further commits are refused and
+       STATUS shows the refusal.
+     - ``test=config``: stage, commit, restage during an open transfer;
+       a second commit refused.
+   * - R13
+     - With a count of applied sets in STATUS, a core reset re-applies the
+       old set and the count either rises (software starts too early) or is
+       cleared (software waits forever). The power-up transfer disturbs the
+       first commit the same way.
+     - serious
+     - The commit's 16 data bits are the set's tag, kept when the set is
+       sent again, and APPLIED returns the tag of the applied set.
+     - ``test=core_reset`` and ``test=config``: APPLIED read back after a
+       core reset and after each commit.
