@@ -243,8 +243,8 @@ reads of results written earlier, so the shadow rule cannot deadlock.
 Configuration and blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The applied set (``fmt_a``, ``fmt_b``, ``bias_a``, ``bias_b``, K) and its tag
-are registers of the sequencer. A set arriving from the ring node is applied
+The applied set (``fmt_a``, ``fmt_b``, ``bias_a``, ``bias_b``, K) is held in
+registers of the sequencer. A set arriving from the ring node is applied
 only when no block is open, that is, between the last beat of one block and
 the first beat of the next. A block uses one set throughout, and the set
 travels with each beat to the tiles. Until the core holds a valid set,
