@@ -1,0 +1,37 @@
+# Mugwort-MXU. `make` builds the hand-off views, `make ci` is the test command
+# and `make signoff` rebuilds every level from a clean checkout and signs it off.
+
+THREADS ?= 8
+PYTHON ?= python3
+
+.DEFAULT_GOAL := all
+
+include tools/flow.mk
+include flow/tile/tile.mk
+include flow/top/top.mk
+
+.PHONY: all ci check-model bench early signoff clean
+
+# MODEL
+check-model:
+	$(PYTHON) model/check_model.py
+
+# FUNCTION
+# The bench runs on the RTL under the sign-off command, each level with its
+# own output folder.
+bench:
+	signoff run signoff/mxu_top.toml --only lock,design,bench --out build/signoff/top-bench
+	signoff run signoff/mxu_tile.toml --only lock,design,bench --out build/signoff/tile-bench
+
+# EARLY CHECKS
+# Constraints and taps of the placed tile, and the top's constraints on its
+# synthesized netlist.
+early: tile-place top-synth
+	signoff run signoff/mxu_tile.toml --early build/mxu_tile/mxu_tile_placed.def --out build/signoff/tile-early
+	signoff run signoff/mxu_top.toml --early build/mxu_top/synth/mxu_top.v --out build/signoff/top-early
+
+# CONTINUOUS INTEGRATION
+ci: check-model bench tile-place tile-check tile-equiv early
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,123 @@
+source /opt/signoff/sdc.tcl
+
+# MODE
+# func and shift are the sign-off modes. The flow sets no mode: it times the
+# functional clock with scan_en free, so that shift paths get hold repair too.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCK
+set period 833
+if {$mode eq "shift"} {
+    set period 10000
+}
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# TEST MODE
+if {$mode eq "func"} {
+    # Functional mode: every flop takes D, clock gates follow their enables
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Shift mode: every flop takes SI, every clock gate is open
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# PORT ELECTRICALS
+# The timing views are written without a driving cell, because the view
+# would otherwise count the clock port's driver into every arc.
+set inputs [all_inputs]
+set outputs [all_outputs]
+
+if {![info exists ::env(SDC_NO_DRIVING_CELL)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+}
+set_load 6 $outputs
+
+# PORT BUDGETS
+# Every budget counts from the mean clock arrival at the tile's registers.
+set outside [at_mean_arrival clk]
+
+# T0 inputs must arrive 500 ps after the launching edge (60% of the period).
+# The top balances its launch registers against the tile's 200 ps of
+# internal latency, so they see the mean edge of the tile's registers. The
+# latency is then already in the reference and takes nothing off the
+# budget: 500 - 0 = 500 ps of input delay. Before the tree both edges are
+# ideal, which gives the same.
+set t0_inputs [get_ports {a_in[*] b_in[*] ctl_in[*] rst_in}]
+set t0_arrival 500
+set_input_delay {*}$outside -max $t0_arrival $t0_inputs
+set_input_delay {*}$outside -min 0 $t0_inputs
+
+# Three feedthroughs of 95 ps bring a T0 input to 500 ps, which leaves
+# 500 - 3 * 95 = 215 ps for a launch register, its strip and the channels.
+# The drain chain is the same path reversed: the drain register gets 215 ps
+# to the pin (output delay 833 - 215 = 618 ps), and the westernmost slice
+# reaches the fourth tile's drain_in after two feedthroughs, at
+# 215 + 2 * 95 = 405 ps.
+set feedthrough 95
+set drain_launch 215
+set drain_arrival [expr {$drain_launch + 2 * $feedthrough}]
+set drain_inputs [get_ports {drain_in[*]}]
+set_input_delay {*}$outside -max $drain_arrival $drain_inputs
+set_input_delay {*}$outside -min 0 $drain_inputs
+
+set drain_register_outputs {}
+for {set bit 192} {$bit < 256} {incr bit} {
+    lappend drain_register_outputs [get_ports "drain_out\[$bit\]"]
+}
+set_output_delay {*}$outside -max [expr {$period - $drain_launch}] $drain_register_outputs
+set_output_delay {*}$outside -min 0 $drain_register_outputs
+
+# Pass-through outputs get no budget of their own, only the bound below.
+set drain_feedthrough_outputs {}
+for {set bit 0} {$bit < 192} {incr bit} {
+    lappend drain_feedthrough_outputs [get_ports "drain_out\[$bit\]"]
+}
+set feedthrough_outputs [get_ports {a_out[*] b_out[*] ctl_out[*] rst_out}]
+set_output_delay {*}$outside -max 0 $feedthrough_outputs
+set_output_delay {*}$outside -min 0 $feedthrough_outputs
+set_output_delay {*}$outside -max 0 $drain_feedthrough_outputs
+set_output_delay {*}$outside -min 0 $drain_feedthrough_outputs
+
+# Scan chains run from tile to tile through the top, half a period each way.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [expr {$period / 2}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max [expr {$period / 2}] $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# FEEDTHROUGHS
+# Pass-throughs are true single-cycle paths between ports, bounded to 95 ps
+# pin to pin so that a beat crosses a row of tiles in one cycle. The bound
+# is between pins, so -ignore_clock_latency keeps the clock uncertainty out
+# of it. The arrival at the output still counts the input delay and, after
+# the tree, the reference register's latency, so the bound adds both. The
+# flow loads two corners and names the slow one, which binds.
+set latency [mean_clock_arrival clk slow]
+
+foreach {from to arrival} [list \
+    {a_in[*]} {a_out[*]} $t0_arrival \
+    {b_in[*]} {b_out[*]} $t0_arrival \
+    {ctl_in[*]} {ctl_out[*]} $t0_arrival \
+    rst_in rst_out $t0_arrival \
+] {
+    # Pass-through of a T0 input, 95 ps pin to pin
+    set_max_delay -ignore_clock_latency [expr {$arrival + $feedthrough + $latency}] \
+        -from [get_ports $from] -to [get_ports $to]
+}
+
+# Pass-through of the drain chain, 95 ps pin to pin
+set_max_delay -ignore_clock_latency [expr {$drain_arrival + $feedthrough + $latency}] \
+    -from $drain_inputs -to $drain_feedthrough_outputs

@@ -1,0 +1,59 @@
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(TILE_FLOW)/../..)
+
+export DESIGN_NAME = mxu_tile
+export DESIGN_NICKNAME = mxu_tile
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(PROJECT)/rtl/mxu_tile.v
+export SDC_FILE = $(PROJECT)/constraints/mxu_tile.sdc
+
+# LIBRARIES
+# LVT gives the flops, clock buffers, taps and fill. The flow repairs both
+# corners, so hold is fixed where it binds.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+# The core is sized from the synthesized cell area for 58% at the end:
+#   synthesized netlist                                  2799 um2
+#   scan swap, 3999 flops x (0.3645 - 0.2916) um2        +292 um2
+#   port buffers, repair and clock tree, 12%             +371 um2
+#   taps, one per 25 um of row and two end caps           +66 um2
+#   final, (2799 + 292) x 1.12 + 66                      3528 um2
+# At 58% that is a core of 3528 / 0.58 = 6083 um2 (78 um square), which the
+# synthesized netlist fills to 2799 / 6083 = 46%.
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 1.08
+
+export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+
+# M7 and above belong to the top
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/global_place_post.tcl
+
+# CLOCK TREE
+# The tree is LVT. Timing repair waits for POST_CTS_TCL, which reads the
+# constraints again against the built tree. The flow has unset SDC_FILE by
+# then, so the path goes under a name of its own.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TILE_FLOW)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/cts_post.tcl
+export TILE_SDC = $(SDC_FILE)
+
+# Hold inside a block reads some 4 to 6 ps worse in flat timing of the top
+# than alone, so the tile keeps 6 ps in hand.
+export HOLD_SLACK_MARGIN = 6

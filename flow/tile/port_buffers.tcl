@@ -1,0 +1,81 @@
+# PORT BUFFERS
+# The buffer of every signal port moves to the core edge beside its pin, so
+# a pass-through is one strong buffer at each pin with the wire across the
+# tile between them, as the feedthrough budget assumes, and the top sees a
+# short pin net. Input buffers drive that wire and take a BUFx16f, output
+# buffers a BUFx8. A pass-through that reaches layout as a bare wire between
+# two ports (the drain chain) gets both buffers here, since the flow buffers
+# no port that drives another port straight. Detailed placement legalizes
+# them.
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set input_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
+set output_buffer [$db findMaster BUFx8_ASAP7_75t_L]
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+proc tile_beside_pin {inst bterm} {
+    set core [[ord::get_db_block] getCoreArea]
+    set master [$inst getMaster]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Bare pass-throughs
+set inserted 0
+foreach net [$block getNets] {
+    if {[llength [$net getITerms]] != 0 || [llength [$net getBTerms]] != 2} {
+        continue
+    }
+    lassign [$net getBTerms] input output
+    if {[$input getIoType] ne "INPUT"} {
+        lassign [list $output $input] input output
+    }
+    set stem [string map {[ _ ] {}} [$input getName]]
+    set middle [odb::dbNet_create $block ${stem}_across]
+    set tail [odb::dbNet_create $block ${stem}_exit]
+    set head_buffer [odb::dbInst_create $block $input_buffer ${stem}_entry_buffer]
+    set tail_buffer [odb::dbInst_create $block $output_buffer ${stem}_exit_buffer]
+    [$head_buffer findITerm A] connect $net
+    [$head_buffer findITerm Y] connect $middle
+    [$tail_buffer findITerm A] connect $middle
+    [$tail_buffer findITerm Y] connect $tail
+    $output disconnect
+    $output connect $tail
+    tile_beside_pin $head_buffer $input
+    tile_beside_pin $tail_buffer $output
+    incr inserted
+}
+
+# Buffers that the flow put at the ports
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getITerms]] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        $buffer swapMaster $input_buffer
+    } else {
+        $buffer swapMaster $output_buffer
+    }
+    tile_beside_pin $buffer $bterm
+    incr moved
+}
+utl::info FLW 931 "Buffered $inserted bare pass-throughs and moved $moved port buffers to their pins."

@@ -1,0 +1,171 @@
+# Tile flow, included from the project's Makefile and run from its root.
+# Each stage keeps a checksum of its inputs and runs again only when that
+# changes, not when a file is merely touched.
+
+include tools/flow.mk
+
+TILE := mxu_tile
+TILE_BUILD := build/$(TILE)
+TILE_CONFIG := flow/tile/config.mk
+TILE_SDC := constraints/$(TILE).sdc
+TILE_RESULTS := $(TILE_BUILD)/results/asap7/$(TILE)/base
+TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_NETLIST := $(TILE_BUILD)/synth/$(TILE).v
+TILE_TIMES := $(TILE_BUILD)/times.txt
+
+# Cells that neither synthesis nor repair may use: the platform's list, flops
+# without a scan twin (DFFHQx4, the falling-edge and reset flops, latches),
+# and SLVT flops and clock gates.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRH* DHL* DLL* \
+	DFFHQN*_ASAP7_75t_SL
+TILE_SYNTH_DONT_USE := $(filter-out ICG*,$(TILE_DONT_USE)) ICG*_ASAP7_75t_SL
+
+TILE_DESIGN := designs/$(TILE).json
+TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_DESIGN)"))["files"]))')
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-check tile-early tile-image tile-equiv
+tile-synth: $(TILE_NETLIST)
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-place: $(TILE_BUILD)/$(TILE)_placed.def
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_BUILD)/$(TILE)_final.def $(TILE_BUILD)/$(TILE).gds
+
+FORCE:
+
+# $(call tile_stamp,stage,input files,settings)
+define tile_stamp
+$(TILE_STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+# $(call tile_timed,stage,commands)
+tile_timed = start=$$(date +%s); $(2); status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TILE_TIMES); exit $$status
+
+# SYNTHESIS
+$(eval $(call tile_stamp,synth,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/flow.mk,$(TILE_SYNTH_DONT_USE)))
+
+$(TILE_NETLIST): $(TILE_STAMPS)/synth.sum
+	@$(call tile_timed,synth,$(call synthesize,$(TILE),$(TILE_RTL),$(TILE_SDC),$(TILE_BUILD)/synth,$(TILE_SYNTH_DONT_USE),))
+
+# FLOORPLAN
+# The netlist and constraints take the place of the flow's own synthesis.
+TILE_FLOORPLAN_INPUTS := $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) \
+	flow/tile/pins.tcl flow/tile/scan_swap.tcl flow/tile/pdn.tcl
+
+$(eval $(call tile_stamp,floorplan,$(TILE_FLOORPLAN_INPUTS),$(TILE_DONT_USE)))
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sum
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	@$(call tile_timed,floorplan,$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),$(TILE_DONT_USE),do-1_synth do-floorplan,$(TILE_BUILD)/floorplan.log))
+
+# PLACEMENT
+TILE_PLACE_INPUTS := $(TILE_RESULTS)/2_floorplan.odb $(TILE_CONFIG) \
+	flow/tile/global_place_post.tcl flow/tile/scan_stitch.tcl flow/tile/port_buffers.tcl
+
+$(eval $(call tile_stamp,place,$(TILE_PLACE_INPUTS),$(TILE_DONT_USE)))
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place.sum
+	@$(call tile_timed,place,$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),$(TILE_DONT_USE),do-place,$(TILE_BUILD)/place.log))
+
+TILE_LIB_VARS := TILE_SLOW_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT))' \
+	TILE_FAST_LIBS='$(strip $(call asap7_libs,FF,LVT SLVT))' TILE_SET_RC=$(ASAP7_DIR)/setRC.tcl
+
+$(TILE_BUILD)/$(TILE)_placed.def: $(TILE_RESULTS)/3_place.odb flow/tile/report_stage.tcl
+	@$(call tile_timed,placed report,$(call pnr_script,flow/tile/report_stage.tcl,$(TILE_BUILD)/placed_report.log,\
+		$(TILE_LIB_VARS) TILE_DB=$(TILE_RESULTS)/3_place.odb TILE_SDC=$(TILE_RESULTS)/3_place.sdc TILE_DEF=$@ \
+		TILE_REPORT=$(TILE_BUILD)/placed.txt TILE_PATHS=$(TILE_BUILD)/placed_paths.rpt))
+	@cat $(TILE_BUILD)/placed.txt
+
+# CLOCK TREE
+TILE_CTS_INPUTS := $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_SDC) flow/tile/cts_pre.tcl flow/tile/cts_post.tcl
+
+$(eval $(call tile_stamp,cts,$(TILE_CTS_INPUTS),$(TILE_DONT_USE)))
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.sum
+	@$(call tile_timed,cts,$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),$(TILE_DONT_USE),do-cts,$(TILE_BUILD)/cts.log))
+
+# ROUTING
+$(eval $(call tile_stamp,route,$(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG),$(TILE_DONT_USE)))
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route.sum
+	@$(call tile_timed,route,$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),$(TILE_DONT_USE),do-route,$(TILE_BUILD)/route.log))
+
+# FINISH
+$(eval $(call tile_stamp,final,$(TILE_RESULTS)/5_route.odb $(TILE_CONFIG),$(TILE_DONT_USE)))
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/final.sum
+	@$(call tile_timed,final,$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),$(TILE_DONT_USE),do-finish do-gds,$(TILE_BUILD)/final.log))
+
+$(TILE_BUILD)/$(TILE)_final.def $(TILE_BUILD)/$(TILE).gds: $(TILE_RESULTS)/6_final.odb flow/tile/report_stage.tcl
+	cp $(TILE_RESULTS)/6_final.def $(TILE_BUILD)/$(TILE)_final.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/$(TILE).gds
+	@$(call pnr_script,flow/tile/report_stage.tcl,$(TILE_BUILD)/final_report.log,\
+		$(TILE_LIB_VARS) TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_SDC=$(TILE_RESULTS)/6_final.sdc \
+		TILE_SPEF=$(TILE_RESULTS)/6_final.spef TILE_REPORT=$(TILE_BUILD)/final.txt TILE_PATHS=$(TILE_BUILD)/final_paths.rpt)
+	@cat $(TILE_BUILD)/final.txt
+
+# CHECKS
+TILE_LEFS := $(SYNTH_LEFS)
+
+tile-check: $(TILE_BUILD)/$(TILE)_placed.def
+	CHECK_DEF=$< CHECK_LEFS='$(TILE_LEFS)' openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# Constraints and taps of the placed tile against the sign-off limits
+tile-early: $(TILE_BUILD)/$(TILE)_placed.def
+	signoff run signoff/$(TILE).toml --early $< --out $(TILE_BUILD)/signoff_early -j $(THREADS)
+
+tile-image: doc/images/$(TILE)_placed.png
+
+doc/images/$(TILE)_placed.png: $(TILE_BUILD)/$(TILE)_placed.def flow/tile/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TILE_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=640 IMAGE_FILE=$@ \
+		openroad -no_init -no_splash -exit flow/tile/image.tcl > $(TILE_BUILD)/image.log 2>&1
+
+# ABSTRACT VIEWS
+# make tile-abstract writes them from the placed tile, for the top's first
+# placement. Its clock is still ideal, so they carry no latency of the
+# tile's own tree. TILE_ABSTRACT=final takes the routed tile instead.
+TILE_ABSTRACT ?= placed
+ifeq ($(TILE_ABSTRACT),final)
+TILE_VIEWS := $(TILE_BUILD)/views_final
+TILE_VIEW_SOURCE := $(TILE_RESULTS)/6_final.odb
+TILE_VIEW_VARS = VIEW_DB=$(TILE_VIEW_SOURCE) VIEW_SPEF=$(TILE_RESULTS)/6_final.spef
+else
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_VIEW_SOURCE := $(TILE_RESULTS)/3_place.odb
+TILE_VIEW_VARS = VIEW_DB=$(TILE_VIEW_SOURCE)
+endif
+TILE_VIEW_VARS += VIEW_SDC=$(TILE_SDC) SDC_NO_DRIVING_CELL=1 VIEW_SET_RC=$(ASAP7_DIR)/setRC.tcl
+
+.PHONY: tile-abstract
+tile-abstract: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib
+
+$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib: $(TILE_VIEW_SOURCE) $(TILE_SDC) flow/tile/abstract.tcl
+	mkdir -p $(TILE_VIEWS)
+	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_VIEWS)/ss.log,$(TILE_VIEW_VARS) \
+		VIEW_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT))' VIEW_LIBRARY=$(TILE)_ss \
+		VIEW_LIB=$(TILE_VIEWS)/$(TILE)_ss.lib VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef)
+
+$(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_VIEW_SOURCE) $(TILE_SDC) flow/tile/abstract.tcl
+	mkdir -p $(TILE_VIEWS)
+	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_VIEWS)/ff.log,$(TILE_VIEW_VARS) \
+		VIEW_LIBS='$(strip $(call asap7_libs,FF,LVT SLVT))' VIEW_LIBRARY=$(TILE)_ff \
+		VIEW_LIB=$(TILE_VIEWS)/$(TILE)_ff.lib)
+
+# EQUIVALENCE
+# The synthesized and the routed netlist against the RTL, the routed one in
+# functional mode, with scan_en low and the scan outputs left out
+.PHONY: tile-equiv-final
+tile-equiv: $(TILE_BUILD)/equiv_synth/report.json
+tile-equiv-final: $(TILE_BUILD)/equiv_final/report.json
+
+$(TILE_BUILD)/equiv_synth/report.json: $(TILE_NETLIST)
+	@$(call tile_timed,equivalence,$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_NETLIST),$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv_synth,,))
+
+$(TILE_BUILD)/equiv_final/report.json: $(TILE_RESULTS)/6_final.odb
+	@$(call tile_timed,equivalence final,$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_RESULTS)/6_final.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv_final,echo "constants: {scan_en: 0}";,scan_out))

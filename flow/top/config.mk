@@ -1,0 +1,79 @@
+TOP_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+# DESIGN
+export DESIGN_NAME = mxu_top
+export DESIGN_NICKNAME = mxu_top
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(TOP_ROOT)/rtl/mxu_*.v))
+export SDC_FILE = $(TOP_ROOT)/constraints/mxu_top.sdc
+
+# TILE VIEWS
+TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/mxu_tile/views
+export ADDITIONAL_LEFS += $(abspath $(TOP_TILE_VIEWS)/mxu_tile.lef)
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so flops and clock buffers are LVT. RVT is loaded for the
+# ports' driving cell.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(abspath $(TOP_TILE_VIEWS)/mxu_tile_ss.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(abspath $(TOP_TILE_VIEWS)/mxu_tile_ff.lib)
+
+# FLOORPLAN
+# The top's own logic comes out of synthesis at 12,200 cells and 2,320 um2.
+# The scan swap (6,240 x 0.073 um2), 1,400 port buffers, 770 tie cells and
+# the repairs bring it to about 3,200 um2 after placement. It sits in the
+# strips round the array of 4 tiles and 3 channels, 340 um a side with the
+# 80.2 um tile. A strip counts from the core edge to the tiles, so it holds
+# the row halo beside them. Widths are in um.
+#
+# West, A ingress and control launch, 1,080 um2. At 55% over 340 um that is
+# 5.8 um of rows, and with the 3.5 um halo 10 um.
+# North, B ingress, 1,050 um2. It needs 5.6 um of rows and the 2 um halo,
+# and also carries the credit wire and an arm of the sequencer, so 9 um.
+# East, drain capture, selects and result registers, 980 um2, or 5.2 um of
+# rows. Here wires set the width. Up to 512 result bits run north to south
+# at once, between a capture row, its pair select and the mid-height
+# register. M3, M5 and M7 give 64 tracks a um and about half are free over
+# placed cells, so the strip is 16 um.
+# South, ring node, reset synchronizers and clock entry, 150 um2, with the
+# clock trunk on M6 and M7 and 110 pins, 6 um.
+# Channels, 6.5 um. Each tile row's clock pins face the channel below it,
+# which takes the leaf buffers of the tree in 8 rows (2.16 um) between two
+# 2 um row halos. Feedthrough pins face each other at one height, so the
+# wires across need no width of their own.
+#
+# The row halo across (3.5 um) is over half a channel, so the channels
+# between tile columns get no rows. Rows 2.5 um long there would only draw
+# logic out of the strips.
+export TOP_CHANNEL = 6.5
+export TOP_WEST = 10.0
+export TOP_NORTH = 9.0
+export TOP_EAST = 16.0
+export TOP_SOUTH = 6.0
+export TOP_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 3.5
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# ROUTING LAYERS
+# Over the tiles only M7 is free; M8 and M9 carry power.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

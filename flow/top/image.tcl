@@ -1,0 +1,27 @@
+# DESIGN
+foreach lef $::env(IMAGE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# PICTURE
+# The top's cells are coloured by the strip they belong to.
+gui::show {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/Macro" visible true
+    gui::set_display_controls "Shape Types/Pins" visible true
+    gui::set_display_controls "Layers/M4" visible true
+    gui::set_display_controls "Layers/M5" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+
+    set colours {g_west 0 g_north 1 u_drain 2 u_sequencer 3 u_a_control 3 u_b_control 3 u_config_receiver 3 u_ring_node 4 u_core_reset 5 u_ring_reset 5}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        regexp {^[^.\\\[]+} $name module
+        if {[dict exists $colours $module]} {
+            gui::highlight_inst $name [dict get $colours $module]
+        }
+    }
+    save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+} false

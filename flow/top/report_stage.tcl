@@ -1,0 +1,68 @@
+# DESIGN
+define_corners slow fast
+foreach lib $::env(TOP_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(TOP_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(TOP_DB)
+read_sdc $::env(TOP_STAGE_SDC)
+source $::env(TOP_SET_RC)
+estimate_parasitics -placement
+
+write_def $::env(TOP_DEF)
+
+# FIGURES
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($micron * $micron)}]
+
+set cell_count 0
+set cell_area 0.0
+set macro_area 0.0
+set slvt_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} {
+        incr slvt_count
+    }
+}
+set free_area [expr {$core_area - $macro_area}]
+set scan_flops [llength [get_cells -quiet -filter "ref_name =~ SDFH*"]]
+set plain_flops [llength [get_cells -quiet -filter "ref_name =~ DFF*"]]
+set clock_gates [llength [get_cells -quiet -filter "ref_name =~ ICG*"]]
+set taps [llength [get_cells -quiet -filter "ref_name =~ TAPCELL*"]]
+
+set report [open $::env(TOP_REPORT) w]
+foreach corner {slow fast} {
+    puts $report "wns_${corner}_ps [format %.1f [worst_slack -max -corner $corner]]"
+    puts $report "tns_${corner}_ps [format %.1f [total_negative_slack -max -corner $corner]]"
+    puts $report "hold_${corner}_ps [format %.1f [worst_slack -min -corner $corner]]"
+}
+puts $report "cells $cell_count"
+puts $report "area_um2 [format %.1f $cell_area]"
+puts $report "util_pct [format %.1f [expr {100 * $cell_area / $free_area}]]"
+puts $report "die_um [format %.2f [expr {[[$block getDieArea] dx] / double($micron)}]] x [format %.2f [expr {[[$block getDieArea] dy] / double($micron)}]]"
+puts $report "scan_flops $scan_flops"
+puts $report "plain_flops $plain_flops"
+puts $report "clock_gates $clock_gates"
+puts $report "taps $taps"
+puts $report "slvt_pct [format %.1f [expr {100.0 * $slvt_count / $cell_count}]]"
+close $report
+
+# PATHS
+report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $::env(TOP_PATHS)
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 >> $::env(TOP_PATHS)
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(TOP_PATHS)

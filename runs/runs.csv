@@ -1,0 +1,15 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,util_pct,note
+001,2026-12-20,f1837f9+,tile,synth,,,,,,18865,2798.5,,LANES=4; 3999 flops; 53 clock gates; 10.9% SLVT; estimate misses 833 ps by 12 ps
+002,2026-12-20,a4c9e20+,tile,place,-13.7,-1999.9,-9.1,,,20515,3202.4,52.6,feedthrough bound took the 25 ps setup uncertainty
+002,2026-12-20,a4c9e20+,tile,place,9.7,0.0,-8.8,,,20521,3192.8,52.4,bound with -ignore_clock_latency
+003,2026-12-20,f1837f9+,tile,place,-9.8,-1213.8,-8.7,,,20501,3238.7,53.4,port buffers moved to the pins as BUFx8
+003,2026-12-20,f1837f9+,tile,place,-0.7,-0.9,-8.7,,,20501,,,input buffers BUFx16f
+003,2026-12-20,f1837f9+,tile,place,-1.1,-1.6,-8.8,,,20885,3374.7,55.7,bare drain pass-throughs buffered
+004,2026-12-20,f1837f9+,tile,final,9.1,0.0,1.4,0,0,22369,3394.1,56.0,first routed tile; clock latency 186 to 196 ps; 14% SLVT
+005,2026-12-20,f1837f9+,top,synth,,,,,,12200,2316.3,,the top's own cells with the tiles as black boxes and their slow view; 6240 registers
+005,2026-12-20,f1837f9+,top,floorplan,95.0,0.0,-10.1,,,12972,2805.0,10.3,tiles by query on a 4x4 grid; channels 6.48 to 6.53 um; ideal wires
+005,2026-12-20,f1837f9+,top,place,-175.3,-1046.6,-0.4,,,16666,3139.8,11.5,no placement region; sequencer amid the array
+005,2026-12-20,f1837f9+,top,place,-153.0,-850.0,-0.4,,,17379,3202.0,11.8,sequencer region without the reset branch registers
+005,2026-12-20,f1837f9+,top,place,-30.8,-30.8,-0.3,,,17408,3204.8,11.8,credit port register outside the region
+005,2026-12-20,f1837f9+,top,place,46.1,0.0,-0.2,,,16489,3125.6,11.5,region with reset branches 0 to 3 and the credit register; 6240 scan flops in 5 chains
+006,2026-12-20,f1837f9+,top,global route,,,,0,,16489,3125.6,11.5,east strip: at most 427 nets cross a level; 39% of its vertical tracks
