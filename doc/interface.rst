@@ -133,6 +133,11 @@ ring outputs 2.0 ns. Each counts from the mean clock arrival at the port
 registers, and the minimum delays are 0 ps. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs see 6 fF.
 
+In ``shift`` every port has 4.0 ns of input and output delay against the
+10 ns shift clock, so that the tester's scan data has 40% of the period on
+each side. In ``func`` the scan ports are held to 0.1 ns, because they carry
+no functional traffic but are still timed.
+
 Operand streams
 ~~~~~~~~~~~~~~~
 
