@@ -1,11 +1,10 @@
-# How each step calls its tool. tools/README.rst says which tool runs which step.
-
 THREADS ?= 8
 
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(ASAP7_DIR)/lib/NLDM
 
-# Slow-corner Liberty, LVT first
+# LIBRARIES
+# $(call asap7_libs,corner,thresholds), in the order given, so the first sets the units
 asap7_libs = $(foreach vt,$(2), \
 	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
 	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
