@@ -1,6 +1,3 @@
-# Holds a placed tile to its floorplan targets.
-# openroad -exit flow/check_floorplan.tcl, with CHECK_DEF and CHECK_LEFS set
-
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
 }

@@ -13,3 +13,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 005,2026-12-20,f1837f9+,top,place,-30.8,-30.8,-0.3,,,17408,3204.8,11.8,credit port register outside the region
 005,2026-12-20,f1837f9+,top,place,46.1,0.0,-0.2,,,16489,3125.6,11.5,region with reset branches 0 to 3 and the credit register; 6240 scan flops in 5 chains
 006,2026-12-20,f1837f9+,top,global route,,,,0,,16489,3125.6,11.5,east strip: at most 427 nets cross a level; 39% of its vertical tracks
+007,2026-12-20,a92d687+,tile,place,,,,,,,,,early sign-off: sdc fails for want of port budgets; passes with the draft budgets

@@ -22,3 +22,22 @@ reason = "scan flops are swapped in and chains stitched after the floorplan"
 
 [power]
 workload = "test=workload"
+
+# Port budgets: scan ports at half the period; T0 inputs by 500 ps and the
+# drain register to its pin within 215 ps, as the specification's budgets
+# derive.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4165]
+output_ns = [0.0, 0.4165]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+against = "mean"
+
+[[timing.port]]
+name = ["a_in*", "b_in*", "ctl_in*", "rst_in"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "drain_out*"
+output_ns = [0.0, 0.618]

@@ -1,10 +1,10 @@
-# Picture of the placed tile: its flops, coloured by lane, with the T0 and
-# drain registers apart, and the pins
 foreach lef $::env(IMAGE_LEFS) {
     read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
 
+# Flops only, coloured by lane, with the T0 and drain registers apart. The
+# other cells are left out, which keeps the picture small.
 gui::show {
     gui::fit
     gui::set_display_controls "*" visible false

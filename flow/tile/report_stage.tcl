@@ -1,5 +1,3 @@
-# A stage of the tile: DEF, timing at both corners and cell figures
-
 define_corners slow fast
 foreach lib $::env(TILE_SLOW_LIBS) {
     read_liberty -corner slow $lib

@@ -1,7 +1,3 @@
-# Tile flow, included from the project's Makefile and run from its root.
-# Each stage keeps a checksum of its inputs and runs again only when that
-# changes, not when a file is merely touched.
-
 include tools/flow.mk
 
 TILE := mxu_tile
@@ -34,6 +30,9 @@ tile-final: $(TILE_BUILD)/$(TILE)_final.def $(TILE_BUILD)/$(TILE).gds
 FORCE:
 
 # $(call tile_stamp,stage,input files,settings)
+# A stage depends on a checksum of its inputs, which is rewritten only when
+# it changes, so a stage runs again when an input's content changes and not
+# when a file is merely touched.
 define tile_stamp
 $(TILE_STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
