@@ -51,6 +51,7 @@
       "+test=small_k",
       "+test=long_k",
       "+test=formats",
+      "+test=mixed +seed=7",
       "+test=specials",
       "+test=cases",
       "+test=core_reset",
