@@ -237,6 +237,8 @@ register (2), T0 (3), frozen stage (4). The feeders' skid buffers are sized for
 this.
 
 Idle advances mean that results never wait for the next block's operands.
+With prompt credits, all 32 result beats of a block leave within 64 cycles of
+the launch of its last beat, whether or not more operands arrive.
 Reads need only credits, never an advance, and each shadow write waits only on
 reads of results written earlier, so the shadow rule cannot deadlock.
 
@@ -245,8 +247,8 @@ Configuration and blocks
 
 The applied set (``fmt_a``, ``fmt_b``, ``bias_a``, ``bias_b``, K) is held in
 registers of the sequencer. A set arriving from the ring node is applied
-only when no block is open, that is, between the last beat of one block and
-the first beat of the next. A block uses one set throughout, and the set
+only when no block is open, that is, between the launch of the last beat of
+one block and the launch of the first beat of the next. A block uses one set throughout, and the set
 travels with each beat to the tiles. Until the core holds a valid set,
 ``a_ready`` and ``b_ready`` stay 0.
 
@@ -325,6 +327,8 @@ the pin.
        set (the defaults, tag 0), STATUS and APPLIED. A transfer in flight is
        dropped; the core keeps its applied set and goes on computing. While in
        reset the node forwards and accepts nothing (``ring_out_valid`` is 0).
+       It acts on ring beats again within six ``ring_clk`` cycles after
+       ``ring_rst_n`` rises.
        A later core reset alone then brings the defaults in.
    * - both
      - As at power-up.
