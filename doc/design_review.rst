@@ -26,7 +26,7 @@ that covers it. Bench runs are named by their plusargs.
      - The credit counter resets to the receiver depth of eight, credits are
        only returned, and the receiver is reset with the core domain.
      - ``test=core_reset``: reset in mid-drain, then two blocks to completion;
-       credit pulses in the first cycles after reset are ignored.
+       credit pulses during the reset are ignored.
    * - R2
      - The ring programs E5M2, ``bias_a`` = +4 and K = 256, then ``rst_n``
        pulses alone. The core returns to its defaults and every later block
@@ -44,8 +44,9 @@ that covers it. Bench runs are named by their plusargs.
      - serious
      - Staging registers, one commit that transfers the whole set, the set
        applied only between blocks, and the applied set's tag read back.
-     - ``test=config``: writes and a commit during K = 8 traffic; every block
-       wholly old or wholly new; a commit during an open transfer.
+     - ``test=config_traffic``: writes and a commit during K = 64 traffic;
+       every block wholly old or wholly new; a commit during an open
+       transfer. The K = 8 case of the finding is not run yet.
    * - R4
      - At K = 256 block b ends, block b+1 sends one beat and A stops. Row
        group 0's last sum is one advance short of the shadow set, and all of
@@ -54,8 +55,8 @@ that covers it. Bench runs are named by their plusargs.
      - Accumulators indexed by row group, so idle advances are safe. The
        sequencer makes idle advances until every finished row group is
        written.
-     - ``test=gap``: A stops after block b+1's first beat; all 32 rows of
-       block b arrive within the stated bound.
+     - ``test=small_k``: A (and then B) stops after block b+1's first
+       beat; all 32 rows of block b arrive within 64 cycles (41 measured).
    * - R5
      - Against an ideal clock, ``res_data`` and the readys pass only with the
        port registers clocked within about 320 to 355 ps, and inputs with a
@@ -97,8 +98,9 @@ that covers it. Bench runs are named by their plusargs.
      - moderate
      - The specification derives the range; L4 has no overflow or flush
        logic. E5M2 infinities and NaNs are still propagated.
-     - ``test=special``: K = 2048 with every operand at its largest and bias
-       +15, a lone smallest product at bias -16; the model's range cases.
+     - ``test=long_k``: K = 2048 with every operand at its largest and bias
+       +15; ``test=specials``: a lone smallest product at bias -16; the
+       model's range cases in ``test=cases``.
    * - R10
      - At K = 256 ``rst_n`` pulses at beat 38. The feeders send beat 38
        again afterwards, the sequencer counts it as beat 0, and every later
@@ -127,7 +129,7 @@ that covers it. Bench runs are named by their plusargs.
      - The commit copies the staged set into a pending register at once.
        While the pending register is full, further commits are refused and
        STATUS shows the refusal.
-     - ``test=config``: stage, commit, restage during an open transfer;
+     - ``test=config_traffic``: stage, commit, restage during an open transfer;
        a second commit refused.
    * - R13
      - With a count of applied sets in STATUS, a core reset re-applies the
@@ -137,5 +139,5 @@ that covers it. Bench runs are named by their plusargs.
      - serious
      - The commit's 16 data bits are the set's tag, kept when the set is
        sent again, and APPLIED returns the tag of the applied set.
-     - ``test=core_reset`` and ``test=config``: APPLIED read back after a
+     - ``test=core_reset`` and ``test=config_traffic``: APPLIED read back after a
        core reset and after each commit.
