@@ -9,6 +9,7 @@ PYTHON ?= python3
 include tools/flow.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
+include checks/checks.mk
 
 .PHONY: all ci check-model bench early signoff clean
 

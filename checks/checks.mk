@@ -1,0 +1,87 @@
+ifndef pnr_script
+include tools/flow.mk
+endif
+
+CHECK_BUILD := build/checks
+CHECK_THREADS ?= 4
+CHECK_CORNERS ?= SS FF
+CHECK_SDC ?= constraints/mxu_top.sdc
+CHECK_UNANNOTATED_LIMIT ?= 10
+
+# Budgets of the specification
+CHECK_T0_BUDGET ?= 500
+CHECK_FEEDTHROUGH_BUDGET ?= 95
+CHECK_LATENCY_LIMIT ?= 600
+CHECK_SKEW_LIMIT ?= 100
+CHECK_CLOCK_CORNERS ?= SS
+
+# INPUTS
+# Each level comes from its sign-off output folder when one is named
+# (CHECK_TILE_SIGNOFF, CHECK_TOP_SIGNOFF), else from the flow's routed
+# results, else from its placed database with estimated parasitics.
+CHECK_TILE_RESULTS := build/mxu_tile/results/asap7/mxu_tile/base
+CHECK_TOP_RESULTS := build/mxu_top/results/asap7/mxu_top/base
+CHECK_PLACED := $(CHECK_BUILD)/placed
+
+# $(call check_level,signoff folder,results folder,name) gives the netlist and
+# a SPEF with CORNER in place of the corner's name
+check_level = $(strip \
+	$(if $(1),$(1)/layout/final.v $(1)/parasitics/CORNER.spef, \
+	$(if $(wildcard $(2)/6_final.spef),$(2)/6_final.v $(2)/6_final.spef, \
+	$(CHECK_PLACED)/$(3).v $(CHECK_PLACED)/$(3).spef)))
+
+CHECK_TILE := $(call check_level,$(CHECK_TILE_SIGNOFF),$(CHECK_TILE_RESULTS),mxu_tile)
+CHECK_TOP := $(call check_level,$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_RESULTS),mxu_top)
+CHECK_EXPORTS := $(filter $(CHECK_PLACED)/%,$(CHECK_TILE) $(CHECK_TOP))
+
+# PLACED LEVELS
+check_export = $(call pnr_script,checks/placed_parasitics.tcl,$(CHECK_PLACED)/$(1).log, \
+	CHECK_LIBS='$(strip $(call asap7_libs,SS,LVT RVT SLVT))' CHECK_DB=$(2) \
+	CHECK_SET_RC=$(ASAP7_DIR)/setRC.tcl CHECK_SPEF=$(CHECK_PLACED)/$(1).spef CHECK_NETLIST=$(CHECK_PLACED)/$(1).v)
+
+$(CHECK_PLACED)/mxu_tile.spef: $(CHECK_TILE_RESULTS)/3_place.odb checks/placed_parasitics.tcl
+	@mkdir -p $(CHECK_PLACED)
+	@$(call check_export,mxu_tile,$<)
+
+$(CHECK_PLACED)/mxu_top.spef: $(CHECK_TOP_RESULTS)/3_place.odb checks/placed_parasitics.tcl
+	@mkdir -p $(CHECK_PLACED)
+	@$(call check_export,mxu_top,$<)
+
+# The netlist is written after the parasitics.
+$(CHECK_PLACED)/%.v: $(CHECK_PLACED)/%.spef
+	@test -f $@
+
+# FLAT CHECKS
+check_vars = CHECK_CORNER=$(1) CHECK_LIBS='$(strip $(call asap7_libs,$(1),LVT RVT SLVT))' \
+	CHECK_TOP_NETLIST=$(word 1,$(CHECK_TOP)) CHECK_TOP_SPEF=$(subst CORNER,$(1),$(word 2,$(CHECK_TOP))) \
+	CHECK_TILE_NETLIST=$(word 1,$(CHECK_TILE)) CHECK_TILE_SPEF=$(subst CORNER,$(1),$(word 2,$(CHECK_TILE))) \
+	CHECK_SDC=$(CHECK_SDC) CHECK_UNANNOTATED_LIMIT=$(CHECK_UNANNOTATED_LIMIT) \
+	CHECK_T0_BUDGET=$(CHECK_T0_BUDGET) CHECK_FEEDTHROUGH_BUDGET=$(CHECK_FEEDTHROUGH_BUDGET) \
+	CHECK_LATENCY_LIMIT=$(CHECK_LATENCY_LIMIT) CHECK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) \
+	CHECK_CLOCK_CORNERS='$(CHECK_CLOCK_CORNERS)' \
+	CHECK_REPORT=$(CHECK_BUILD)/$(2)_$(1).txt CHECK_PATHS=$(CHECK_BUILD)/$(2)_$(1).rpt
+
+# $(call flat_check,script,corner) runs one corner in a session of its own and
+# prints the verdict. The report and paths go to build/checks.
+flat_check = echo "$(1) $(2): $(CHECK_TOP) $(CHECK_TILE)" && \
+	$(call pnr_script,checks/$(1).tcl,$(CHECK_BUILD)/$(1)_$(2).log,$(call check_vars,$(2),$(1))) && \
+	grep -E '^(note|unannotated|setup|hold|worst|insertion|PASS)' $(CHECK_BUILD)/$(1)_$(2).log
+
+# Every corner runs even when an earlier one fails.
+flat_checks = mkdir -p $(CHECK_BUILD) && status=0 && \
+	$(foreach corner,$(CHECK_CORNERS),{ $(call flat_check,$(1),$(corner)); } || status=1;) \
+	exit $$status
+
+.PHONY: flat-timing flat-stall-report clock-report
+flat-timing flat-stall-report clock-report $(CHECK_EXPORTS): THREADS = $(CHECK_THREADS)
+
+flat-timing: $(CHECK_EXPORTS)
+	@$(call flat_checks,flat_timing)
+
+flat-stall-report: $(CHECK_EXPORTS)
+	@$(call flat_checks,flat_stall_report)
+	@cat $(foreach corner,$(CHECK_CORNERS),$(CHECK_BUILD)/flat_stall_report_$(corner).txt)
+
+clock-report: $(CHECK_EXPORTS)
+	@$(call flat_checks,clock_report)
+	@cat $(foreach corner,$(CHECK_CORNERS),$(CHECK_BUILD)/clock_report_$(corner).txt)
