@@ -10,6 +10,7 @@ include tools/flow.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
 include checks/checks.mk
+include checks/scan.mk
 
 .PHONY: all ci check-model bench early signoff clean
 
