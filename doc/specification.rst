@@ -306,7 +306,10 @@ is synchronized in its own domain by a two-stage synchronizer, and all resets
 inside are synchronous. The core reset reaches the top's registers through
 pipelined reset registers and the tiles through the tile reset pins, which
 run with the control bundle. Reset is complete within eight clock cycles of
-the pin.
+the pin. Each reset pin must stay low for at least eight cycles of its own
+clock. At power-up both pins must be low together for at least eight
+``ring_clk`` cycles, so that the ring node is in reset before the core leaves
+it and the core never takes a request from an uninitialized node.
 
 .. list-table:: Each reset alone
    :header-rows: 1
