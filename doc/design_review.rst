@@ -44,9 +44,10 @@ that covers it. Bench runs are named by their plusargs.
      - serious
      - Staging registers, one commit that transfers the whole set, the set
        applied only between blocks, and the applied set's tag read back.
-     - ``test=config_traffic``: writes and a commit during K = 64 traffic;
+     - ``test=config_traffic``: FORMAT, KLEN and COMMIT in consecutive ring
+       beats during K = 8 traffic, and a commit during K = 64 traffic;
        every block wholly old or wholly new; a commit during an open
-       transfer. The K = 8 case of the finding is not run yet.
+       transfer.
    * - R4
      - At K = 256 block b ends, block b+1 sends one beat and A stops. Row
        group 0's last sum is one advance short of the shadow set, and all of

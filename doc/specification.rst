@@ -249,7 +249,9 @@ The applied set (``fmt_a``, ``fmt_b``, ``bias_a``, ``bias_b``, K) is held in
 registers of the sequencer. A set arriving from the ring node is applied
 only when no block is open, that is, between the launch of the last beat of
 one block and the launch of the first beat of the next. A block uses one set throughout, and the set
-travels with each beat to the tiles. Until the core holds a valid set,
+travels with each beat to the tiles. Applying a set takes one cycle in which
+no beat is launched, so back-to-back blocks lose exactly one cycle for each
+set applied between them. Until the core holds a valid set,
 ``a_ready`` and ``b_ready`` stay 0.
 
 Drain

@@ -13,7 +13,6 @@ module mxu_tb;
   int node_id;
   int errors = 0;
   int checks = 0;
-  string skipped [$];
 
 
   // ---------------------------------------------------------------------------
@@ -117,11 +116,6 @@ module mxu_tb;
 
   function automatic void note(string msg);
     $display("[%s] cycle %0d: %s", test_name, cycle, msg);
-  endfunction
-
-  function automatic void skip(string msg);
-    skipped.push_back(msg);
-    $display("SKIPPED [%s]: %s", test_name, msg);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -677,26 +671,168 @@ module mxu_tb;
     return x;
   endfunction
 
-  // Special values come in per mille, because one spoils a whole dot product.
   function automatic bit [7:0] random_special(bit fmt);
     if (!fmt)
       return {data_rng.chance(50), 7'h7F};
     return {data_rng.chance(50), 5'h1F, data_rng.chance(50) ? 2'b00 : 2'(1 + data_rng.below(3))};
   endfunction
 
-  function automatic mxu_block random_block(mxu_cfg_t c, int zero_pct = 10, int sub_pct = 5, int special_pm = 0);
+  // Finite edge encodings
+  function automatic bit [7:0] random_edge(bit fmt);
+    bit sign = data_rng.chance(50);
+    case (data_rng.below(4))
+      0: return {sign, 7'h00};
+      1: return fmt ? {sign, 5'h00, 2'(1 + data_rng.below(3))} : {sign, 4'h0, 3'(1 + data_rng.below(7))};
+      2: return fmt ? {sign, 5'h01, 2'(data_rng.below(4))} : {sign, 4'h1, 3'(data_rng.below(8))};
+      default: return fp8_largest(fmt, sign);
+    endcase
+  endfunction
+
+  // A special spoils its whole dot product, so the rate per 100,000 elements
+  // gives a dot product 0.6 specials on average, and about a third exactly one.
+  function automatic int lone_special_rate(int k_len);
+    return 30000 / k_len;
+  endfunction
+
+  function automatic bit [7:0] random_element(bit fmt, int zero_pct, int sub_pct, int special_rate, int edge_pct);
+    if (data_rng.below(100000) < special_rate)
+      return random_special(fmt);
+    if (data_rng.chance(edge_pct))
+      return random_edge(fmt);
+    return random_fp8(fmt, zero_pct, sub_pct);
+  endfunction
+
+  function automatic mxu_block random_block(mxu_cfg_t c, int zero_pct = 10, int sub_pct = 5, int special_rate = 0,
+                                            int edge_pct = 0);
     int k_len = (int'(c.klen) + 1) * 8;
     mxu_block blk = new(k_len);
     for (int row = 0; row < 32; row++)
       for (int k = 0; k < k_len; k++)
-        blk.set_a(row, k, data_rng.below(1000) < special_pm ? random_special(c.fmt_a)
-                                                            : random_fp8(c.fmt_a, zero_pct, sub_pct));
+        blk.set_a(row, k, random_element(c.fmt_a, zero_pct, sub_pct, special_rate, edge_pct));
     for (int k = 0; k < k_len; k++)
       for (int col = 0; col < 8; col++)
-        blk.set_b(k, col, data_rng.below(1000) < special_pm ? random_special(c.fmt_b)
-                                                            : random_fp8(c.fmt_b, zero_pct, sub_pct));
+        blk.set_b(k, col, random_element(c.fmt_b, zero_pct, sub_pct, special_rate, edge_pct));
     blk.add_cand(c, order_of(c));
     return blk;
+  endfunction
+
+  // SPECIAL-VALUE SWEEP
+  // Every dot product of a sweep block holds exactly one special product, so
+  // a fault in one lane at one product position always reaches an output.
+
+  localparam int SWEEP_INFINITY = 0;
+  localparam int SWEEP_NAN = 1;
+
+  function automatic bit [7:0] sweep_special(bit fmt, int kind, bit sign, int mantissa);
+    if (kind == SWEEP_INFINITY)
+      return {sign, 5'h1F, 2'b00};
+    return fmt ? {sign, 5'h1F, 2'(mantissa)} : {sign, 7'h7F};
+  endfunction
+
+  // E4M3 partner of an infinity by slot: zeros of both signs, significands 1,
+  // 2, 4 and 8, then other normals that give a positive or a negative product.
+  function automatic bit [7:0] sweep_partner(int slot, bit special_sign);
+    bit sign = data_rng.chance(50);
+    bit [7:0] x;
+    case (slot)
+      0: return 8'h00;
+      1: return 8'h80;
+      2: return {sign, 7'h01};
+      3: return {sign, 7'h02};
+      4: return {sign, 7'h04};
+      5: return {sign, 4'(1 + data_rng.below(15)), 3'h0};
+      default: begin
+        x = {special_sign ^ (slot == 7), 4'(1 + data_rng.below(15)), 3'(1 + data_rng.below(7))};
+        if (x[6:0] == 7'h7F)
+          x[0] = 1'b0;
+        return x;
+      end
+    endcase
+  endfunction
+
+  // With m = n / 2 and h = n mod 2, row 8g + p of an A-side block holds its
+  // special in chunk (p + m + h) mod 8 at position (g + 4h + p) mod 8, so two
+  // blocks put every position under every lane row without two rows sharing
+  // a B element. Column c of a B-side block holds its special in chunk
+  // (c + n) mod 8 at position (c + m) mod 8. Partner slots turn with m.
+  function automatic mxu_block sweep_block(mxu_cfg_t c, bit side_b, int kind, int n);
+    mxu_block blk = new(64);
+    int h = n % 2;
+    int m = n / 2;
+    int kk;
+    bit sign;
+    for (int row = 0; row < 32; row++)
+      for (int k = 0; k < 64; k++)
+        blk.set_a(row, k, random_fp8(c.fmt_a, 10, 10));
+    for (int k = 0; k < 64; k++)
+      for (int col = 0; col < 8; col++)
+        blk.set_b(k, col, random_fp8(c.fmt_b, 10, 10));
+    if (!side_b) begin
+      for (int row = 0; row < 32; row++) begin
+        kk = 8 * ((row % 8 + m + h) % 8) + (row / 8 + 4 * h + row % 8) % 8;
+        sign = 1'((row / 8 + row % 8 + m) % 2);
+        blk.set_a(row, kk, sweep_special(c.fmt_a, kind, sign, 1 + m % 2));
+        if (kind == SWEEP_INFINITY)
+          for (int col = 0; col < 8; col++)
+            blk.set_b(kk, col, sweep_partner((col + m) % 8, sign));
+      end
+    end else begin
+      for (int col = 0; col < 8; col++) begin
+        kk = 8 * ((col + n) % 8) + (col + m) % 8;
+        sign = 1'((col + n) % 2);
+        blk.set_b(kk, col, sweep_special(c.fmt_b, kind, sign, 1 + h));
+        if (kind == SWEEP_INFINITY)
+          for (int row = 0; row < 32; row++)
+            blk.set_a(row, kk, sweep_partner((row / 8 + 4 * h + row % 8 + col + m) % 8, sign));
+      end
+    end
+    blk.add_cand(c, order_of(c));
+    return blk;
+  endfunction
+
+  bit tally_specials = 1'b0;
+  bit special_seen [int];
+
+  // Lone special products by side, case, lane and position
+  function automatic void tally_block(mxu_block blk);
+    mxu_cfg_t c = blk.cand[0];
+    operand_t oa;
+    operand_t ob;
+    int count;
+    int lone_cell;
+    for (int row = 0; row < 32; row++) begin
+      for (int col = 0; col < 8; col++) begin
+        count = 0;
+        lone_cell = -1;
+        for (int k = 0; k < blk.k_len && count < 2; k++) begin
+          oa = decode(blk.get_a(row, k), c.fmt_a, c.bias_a);
+          ob = decode(blk.get_b(k, col), c.fmt_b, c.bias_b);
+          if (oa.nan || oa.inf || ob.nan || ob.inf) begin
+            count++;
+            if (oa.nan || oa.inf)
+              lone_cell = (ob.nan || ob.inf) ? -1 : special_cell(0, special_case(oa, ob, c.fmt_a), row, col, k % 8);
+            else
+              lone_cell = special_cell(1, special_case(ob, oa, c.fmt_b), row, col, k % 8);
+          end
+        end
+        if (count == 1 && lone_cell >= 0)
+          special_seen[lone_cell] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Also counted without the partner: any lone infinity and any lone NaN.
+  function automatic void report_specials();
+    bit coarse [int];
+    int kind;
+    int place;
+    foreach (special_seen[cell_index]) begin
+      kind = (cell_index / 512) % SPECIAL_CASES;
+      place = cell_index % 512;
+      coarse[((cell_index / (512 * SPECIAL_CASES)) * 2 + (kind >= 7)) * 512 + place] = 1'b1;
+    end
+    note($sformatf("lone special products: %0d of %0d cases of side, kind, lane and position seen, %0d of 2048 without the partner",
+                   special_seen.size(), SPECIAL_CELLS, coarse.size()));
   endfunction
 
   task automatic enqueue(mxu_block blk);
@@ -707,6 +843,8 @@ module mxu_tb;
       fail($sformatf("reference model left the FP32 range in block %0d", blk.id));
       model_range_faults = 0;
     end
+    if (tally_specials)
+      tally_block(blk);
     expected.push_back(blk);
     for (int n = 0; n < blk.k_len / 2; n++) begin
       t.blk = blk.id;
@@ -957,6 +1095,8 @@ module mxu_tb;
   task automatic test_formats();
     mxu_block blk;
     mxu_cfg_t c;
+    int k_len;
+    tally_specials = 1'b1;
     for (int i = 0; i < 12; i++) begin
       c = make_cfg(data_rng.chance(50), data_rng.chance(50), data_rng.below(32) - 16, data_rng.below(32) - 16,
                    8 * (1 + data_rng.below(i < 6 ? 8 : 32)), new_tag());
@@ -965,11 +1105,15 @@ module mxu_tb;
         c.bias_b = 5'h10;
       end
       apply_cfg(c);
-      blk = random_block(c, 10, 10);
-      enqueue(blk);
+      k_len = (int'(c.klen) + 1) * 8;
+      for (int n = 0; n < 2; n++) begin
+        blk = random_block(c, 10, 10, lone_special_rate(k_len), 5);
+        enqueue(blk);
+      end
       wait_open(blk);
     end
     wait_drained(20000);
+    report_specials();
   endtask
 
   // Random sets, block counts, stalls, credit rates and ring traffic together.
@@ -977,6 +1121,8 @@ module mxu_tb;
     mxu_block blk;
     mxu_cfg_t c;
     int count;
+    int special_rate;
+    tally_specials = 1'b1;
     ring_noise_pct = 25;
     credit_prompt = 1'b0;
     for (int i = 0; i < 24; i++) begin
@@ -987,13 +1133,15 @@ module mxu_tb;
       credit_pct = 5 + data_rng.below(96);
       apply_cfg(c);
       count = 1 + data_rng.below(3);
+      special_rate = data_rng.chance(70) ? lone_special_rate((int'(c.klen) + 1) * 8) : 0;
       for (int n = 0; n < count; n++) begin
-        blk = random_block(c, data_rng.below(30), data_rng.below(30), data_rng.below(3));
+        blk = random_block(c, data_rng.below(30), data_rng.below(30), special_rate, data_rng.below(10));
         enqueue(blk);
       end
       wait_open(blk);
     end
     wait_drained(40000);
+    report_specials();
     a_stall_pct = 0;
     b_stall_pct = 0;
     credit_prompt = 1'b1;
@@ -1085,6 +1233,44 @@ module mxu_tb;
     blk = random_block(c, 20, 20);
     enqueue(blk);
     wait_drained(20000);
+
+    // LONE SPECIAL PRODUCTS IN EVERY LANE AND POSITION
+    tally_specials = 1'b1;
+    c = make_cfg(1, 0, data_rng.below(32) - 16, data_rng.below(32) - 16, 64, new_tag());
+    apply_cfg(c);
+    for (int n = 0; n < 16; n++)
+      enqueue(sweep_block(c, 1'b0, SWEEP_INFINITY, n));
+    for (int n = 0; n < 4; n++) begin
+      blk = sweep_block(c, 1'b0, SWEEP_NAN, n);
+      enqueue(blk);
+    end
+    wait_open(blk);
+
+    c = make_cfg(0, 1, data_rng.below(32) - 16, data_rng.below(32) - 16, 64, new_tag());
+    apply_cfg(c);
+    for (int n = 0; n < 16; n++)
+      enqueue(sweep_block(c, 1'b1, SWEEP_INFINITY, n));
+    for (int n = 0; n < 16; n++) begin
+      blk = sweep_block(c, 1'b1, SWEEP_NAN, n);
+      enqueue(blk);
+    end
+    wait_open(blk);
+
+    c = make_cfg(0, 0, data_rng.below(32) - 16, data_rng.below(32) - 16, 64, new_tag());
+    apply_cfg(c);
+    for (int n = 0; n < 2; n++)
+      enqueue(sweep_block(c, 1'b0, SWEEP_NAN, n));
+    for (int n = 0; n < 16; n += 2) begin
+      blk = sweep_block(c, 1'b1, SWEEP_NAN, n);
+      enqueue(blk);
+    end
+    wait_drained(20000);
+    report_specials();
+    if (special_seen.size() != SPECIAL_CELLS)
+      fail($sformatf("the special-value sweep left %0d of %0d cases unvisited", SPECIAL_CELLS - special_seen.size(),
+                     SPECIAL_CELLS));
+    else
+      checks++;
   endtask
 
   typedef struct {
@@ -1268,9 +1454,19 @@ module mxu_tb;
     wait_drained(10000);
   endtask
 
+  task automatic ring_reset_pulse();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (10) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (8) @(posedge ring_clk);
+  endtask
+
   task automatic test_ring_reset();
     mxu_block blk;
     mxu_cfg_t s1;
+    mxu_cfg_t s2;
+    mxu_cfg_t s3;
     bit [15:0] got;
     int first_id;
     int id;
@@ -1280,8 +1476,6 @@ module mxu_tb;
     bit seen;
 
     ring_noise_pct = 40;
-    skip("a commit in the very cycle of a ring reset, whose outcome hangs on the reset synchronizer");
-    skip("a transfer in flight when the ring reset comes");
 
     // REGISTERS AFTER POWER-UP
     expect_reg(REG_FORMAT, 16'hFFFF, 16'h0000, "FORMAT after reset");
@@ -1367,6 +1561,98 @@ module mxu_tb;
       enqueue(random_block(CFG_DEFAULT));
     wait_drained(20000);
     expect_reg(REG_APPLIED, 16'hFFFF, 16'h0000, "APPLIED after the defaults came back");
+
+    // TRANSFER IN FLIGHT AT A RING RESET
+    // The open block holds the transfer back until the ring reset drops it.
+    s2 = make_cfg(1, 1, 3, -2, 40, new_tag());
+    s3 = make_cfg(0, 1, -6, 1, 40, new_tag());
+    apply_cfg(s2);
+    blk = random_block(s2);
+    a_budget = 6;
+    enqueue(blk);
+    wait_open(blk);
+    stage_and_commit(s3);
+    ring_read(REG_STATUS, got);
+    if (!got[1])
+      fail($sformatf("STATUS %04h: no transfer open while a block holds the set back", got));
+    note("ring reset with a transfer open");
+    ring_reset_pulse();
+    expect_reg(REG_APPLIED, 16'hFFFF, 16'h0000, "APPLIED after a ring reset that dropped a transfer");
+    idle(40);
+    expect_reg(REG_STATUS, 16'hFFFF, 16'h0001, "STATUS after a ring reset that dropped a transfer");
+
+    // COMMIT AND RING RESET TOGETHER
+    // A commit comes 0 to 4 ring cycles after the reset pin falls, or 0 to 6
+    // after it rises, so that one commit meets the first and one the last
+    // cycle of the reset in the node. A commit that is not forwarded must
+    // leave nothing pending. The open block keeps every forwarded commit in
+    // the node until the next ring reset drops it.
+    acted_count = 0;
+    for (int delay = 0; delay < 5; delay++) begin
+      s3 = make_cfg(delay % 2, 1, delay - 4, 3, 40, new_tag());
+      known_tag[s3.tag] = 1'b1;
+      ring_write(REG_FORMAT, {4'h0, s3[11:0]});
+      ring_write(REG_KLEN, {8'h0, s3.klen});
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      repeat (delay) @(posedge ring_clk);
+      ring_send(1'b1, ring_word(CMD_WRITE, REG_COMMIT, node_id, s3.tag), id);
+      ring_wait(id, acted, answer);
+      acted_count += acted;
+      while (ring_low < 10)
+        @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      repeat (8) @(posedge ring_clk);
+      note($sformatf("commit %0d ring cycles after the ring reset pin fell: %s", delay, acted ? "forwarded" : "dropped"));
+      expect_reg(REG_APPLIED, 16'hFFFF, 16'h0000, "APPLIED after a commit met the start of a ring reset");
+      idle(40);
+      expect_reg(REG_STATUS, 16'hFFFF, 16'h0001, "STATUS after a commit met the start of a ring reset");
+    end
+    if (acted_count == 0 || acted_count == 5)
+      fail($sformatf("the commits did not straddle the start of the ring reset (%0d of 5 forwarded)", acted_count));
+    else
+      checks++;
+
+    acted_count = 0;
+    for (int delay = 0; delay < 7; delay++) begin
+      s3 = CFG_DEFAULT;
+      s3.tag = new_tag();
+      known_tag[s3.tag] = 1'b1;
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      while (ring_low < 10)
+        @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      repeat (delay) @(posedge ring_clk);
+      ring_send(1'b1, ring_word(CMD_WRITE, REG_COMMIT, node_id, s3.tag), id);
+      ring_wait(id, acted, answer);
+      acted_count += acted;
+      repeat (8) @(posedge ring_clk);
+      note($sformatf("commit %0d ring cycles after the ring reset pin rose: %s", delay, acted ? "forwarded" : "dropped"));
+      idle(40);
+      if (acted) begin
+        expect_reg(REG_STATUS, 16'h0003, 16'h0003, "STATUS after a commit taken at the end of a ring reset");
+      end else begin
+        expect_reg(REG_APPLIED, 16'hFFFF, 16'h0000, "APPLIED after a commit met the end of a ring reset");
+        expect_reg(REG_STATUS, 16'hFFFF, 16'h0001, "STATUS after a commit met the end of a ring reset");
+      end
+    end
+    if (acted_count == 0 || acted_count == 7)
+      fail($sformatf("the commits did not straddle the end of the ring reset (%0d of 7 forwarded)", acted_count));
+    else
+      checks++;
+    ring_reset_pulse();
+    a_budget = -1;
+    for (int i = 0; i < 2; i++)
+      enqueue(random_block(s2));
+    wait_drained(20000);
+    expect_reg(REG_APPLIED, 16'hFFFF, 16'h0000, "APPLIED after blocks that follow lost commits");
+
+    // THE NODE COMMITS AGAIN
+    s3 = make_cfg(1, 0, -1, 7, 16, new_tag());
+    apply_cfg(s3);
+    enqueue(random_block(s3));
+    wait_drained(20000);
     ring_noise_pct = 0;
   endtask
 
@@ -1375,9 +1661,14 @@ module mxu_tb;
     mxu_block blocks [$];
     mxu_block blk;
     mxu_cfg_t sets [6];
+    mxu_cfg_t short_sets [4];
+    mxu_cfg_t long_sets [4];
     bit [15:0] status;
     int used_new;
     int k_len = 64;
+    longint gap;
+    int applied_between;
+    string spacing;
 
     for (int i = 0; i < 6; i++)
       sets[i] = make_cfg(data_rng.chance(50), data_rng.chance(50), i - 3, 2 * i - 6, k_len, new_tag());
@@ -1449,6 +1740,72 @@ module mxu_tb;
     blk = random_block(sets[5]);
     enqueue(blk);
     wait_drained(10000);
+
+    // K = 8 TRAFFIC, FORMAT, KLEN AND COMMIT IN CONSECUTIVE RING BEATS
+    for (int i = 0; i < 4; i++)
+      short_sets[i] = make_cfg(i % 2, i / 2, 5 - 3 * i, 2 * i - 4, 8, new_tag());
+    apply_cfg(short_sets[0]);
+    for (int phase = 1; phase < 4; phase++) begin
+      blocks.delete();
+      for (int i = 0; i < 10; i++) begin
+        blk = random_block(short_sets[phase - 1]);
+        blk.add_cand(short_sets[phase], order_of(short_sets[phase]));
+        blocks.push_back(blk);
+        enqueue(blk);
+      end
+      wait_open(blocks[1]);
+      stage_and_commit(short_sets[phase]);
+      wait_applied(short_sets[phase].tag);
+      applied_cfg = short_sets[phase];
+      wait_drained(20000);
+      used_new = 0;
+      foreach (blocks[i])
+        if (blk_set.exists(blocks[i].id) && blk_set[blocks[i].id] == 1)
+          used_new++;
+      note($sformatf("K = 8: %0d of 10 blocks used set %0d, committed during traffic", used_new, phase));
+      if (used_new == 0)
+        fail($sformatf("K = 8: no block used set %0d, committed during traffic", phase));
+    end
+
+    // SETS APPLIED BETWEEN BACK-TO-BACK BLOCKS
+    // A data advance needs only both beats and a valid set, so a set applied
+    // between two blocks may take the one cycle between them and no more.
+    // Row 0 of a block leaves a fixed time after its launch, so the spacing
+    // of row 0 shows every cycle lost between launches.
+    for (int i = 0; i < 4; i++)
+      long_sets[i] = make_cfg(i / 2, i % 2, 2 * i - 3, 4 - i, 128, new_tag());
+    apply_cfg(long_sets[0]);
+    blocks.delete();
+    for (int i = 0; i < 12; i++) begin
+      blk = random_block(long_sets[0]);
+      for (int s = 1; s < 4; s++)
+        blk.add_cand(long_sets[s], order_of(long_sets[s]));
+      blocks.push_back(blk);
+      enqueue(blk);
+    end
+    wait_open(blocks[1]);
+    for (int s = 1; s < 4; s++) begin
+      stage_and_commit(long_sets[s]);
+      wait_applied(long_sets[s].tag);
+    end
+    applied_cfg = long_sets[3];
+    wait_drained(20000);
+    spacing = "";
+    for (int i = 1; i < 12; i++) begin
+      if (!blk_set.exists(blocks[i].id) || !blk_set.exists(blocks[i - 1].id))
+        continue;
+      gap = blk_row0[blocks[i].id] - blk_row0[blocks[i - 1].id];
+      applied_between = blocks[i].cand_order[blk_set[blocks[i].id]] - blocks[i - 1].cand_order[blk_set[blocks[i - 1].id]];
+      spacing = {spacing, $sformatf(" %0d/%0d", gap, applied_between)};
+      if (gap > 64 + applied_between)
+        fail($sformatf("block %0d followed the previous one after %0d cycles with %0d sets applied between, expected at most %0d",
+                       i, gap, applied_between, 64 + applied_between));
+      else
+        checks++;
+    end
+    note($sformatf("row 0 spacing and sets applied between back-to-back blocks:%s", spacing));
+    if (blk_set[blocks[11].id] != 3)
+      fail("the last set committed during back-to-back blocks never reached a block");
     ring_noise_pct = 0;
   endtask
 
@@ -1460,8 +1817,6 @@ module mxu_tb;
     idle(200);
     if (expected.size() != 0)
       fail($sformatf("%0d blocks still expected at the end", expected.size()));
-    if (skipped.size() > 0)
-      note($sformatf("%0d items skipped", skipped.size()));
     note($sformatf("%0d checks, %0d result rows, %0d A beats, %0d failures", checks, rows_received, a_taken, errors));
     if (checks == 0)
       fail("nothing was checked");

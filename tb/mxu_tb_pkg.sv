@@ -119,6 +119,35 @@ package mxu_tb_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // LONE SPECIAL PRODUCTS
+  // ---------------------------------------------------------------------------
+
+  // Cases of a dot product whose only special product has one special
+  // operand: infinity against zero, against significands 1, 2, 4 and 8, or
+  // against another finite operand with a positive or negative product, and
+  // NaN from an E5M2 or an E4M3 operand.
+  localparam int SPECIAL_CASES = 9;
+  localparam int SPECIAL_CELLS = 2 * SPECIAL_CASES * 8 * 8 * 8;
+
+  function automatic int special_case(operand_t own, operand_t other, bit fmt);
+    if (own.nan)
+      return fmt ? 7 : 8;
+    case (other.sig)
+      0: return 0;
+      1: return 1;
+      2: return 2;
+      4: return 3;
+      8: return 4;
+      default: return (own.sign ^ other.sign) ? 6 : 5;
+    endcase
+  endfunction
+
+  // Operand side, case, block row within its row group, column and product position.
+  function automatic int special_cell(bit side, int kind, int row, int col, int k);
+    return (((int'(side) * SPECIAL_CASES + kind) * 8 + row % 8) * 8 + col) * 8 + k;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // ACCUMULATION
   // ---------------------------------------------------------------------------
 
