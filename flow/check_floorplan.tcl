@@ -23,10 +23,12 @@ proc check {name ok detail} {
 }
 
 # UTILIZATION
-# The core is sized for 58% after the clock tree and repair, so a placed
-# tile lies below that, but by no more than the growth left for them.
+# The core is sized for 58% at the end. Placement already holds the port
+# buffers and the repaired logic, and the tree and hold repair then add
+# about what setup repair takes away (run 004: +0.6% of cell area, run 008:
+# -0.1%), so a placed tile lies within a point of the final figure.
 set final_target 58.0
-set growth_allowed 8.0
+set tolerance 1.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -36,7 +38,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * [$core dy] / $micron / $micron}]
 set utilization [expr {100 * $cell_area / $core_area}]
-check utilization [expr {$utilization <= $final_target && $utilization >= $final_target - $growth_allowed}] \
+check utilization [expr {abs($utilization - $final_target) <= $tolerance}] \
     [format "%.1f%% of the core, for %.0f%% at the end" $utilization $final_target]
 
 # OUTLINE

@@ -14,3 +14,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 005,2026-12-20,f1837f9+,top,place,46.1,0.0,-0.2,,,16489,3125.6,11.5,region with reset branches 0 to 3 and the credit register; 6240 scan flops in 5 chains
 006,2026-12-20,f1837f9+,top,global route,,,,0,,16489,3125.6,11.5,east strip: at most 427 nets cross a level; 39% of its vertical tracks
 007,2026-12-20,a92d687+,tile,place,,,,,,,,,early sign-off: sdc fails for want of port budgets; passes with the draft budgets
+009,2026-12-20,a92d687+,top,cts,-6.1,,-134.3,,,,,,gated nets listed beside the strip trees; clk registers 313 ps apart; tile views of 80.158 um from the routed tile
+009,2026-12-20,a92d687+,top,final,76.7,0.0,11.8,0,0,36803,4644.0,17.1,own trunk and H-tree; 36 branches padded at SS; chains by place; hold margin 10; 16118 hold cells
+009,2026-12-20,a92d687+,top,final,86.1,0.0,8.8,0,0,33711,4451.5,16.4,hold margin 4
+009,2026-12-20,a92d687+,top,final,68.5,0.0,10.0,0,0,29548,4200.0,15.4,core chains stitched again by clock leaf after the tree; 8761 hold cells
+009,2026-12-20,a92d687+,top,final,46.6,0.0,10.2,0,0,30578,4282.5,16.1,tile of 78.515 um with our own routed views; die 361.72 x 350.72; flat clock 467 to 604 ps at SS with derates
+009,2026-12-20,a92d687+,top,final,82.7,0.0,11.6,0,0,31816,4328.4,16.3,trunk of two buffers; flat clock 452 to 596 ps at SS with derates; 10542 hold cells
+008,2026-12-20,4f35332+,tile,signoff,7.4,0.0,6.1,,0,,,56.0,timing layout logic and decks on the layout of run 004; all pass
+008,2026-12-20,4f35332+,tile,final,8.6,0.0,1.4,0,0,22023,3369.1,58.0,core at 48% of the synthesized area; die 78.52 um square; 823 hold buffers after the tree
+008,2026-12-20,4f35332+,tile,signoff,8.7,0.0,6.0,,0,21033,3340.2,58.0,whole run PASS with --record; the first whole run failed only record for want of a row

@@ -23,3 +23,6 @@ write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name mxu_tile $::env
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
+if {[info exists ::env(VIEW_SDC_OUT)]} {
+    write_sdc $::env(VIEW_SDC_OUT)
+}

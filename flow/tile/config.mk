@@ -18,15 +18,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-# The core is sized from the synthesized cell area for 58% at the end:
-#   synthesized netlist                                  2799 um2
-#   scan swap, 3999 flops x (0.3645 - 0.2916) um2        +292 um2
-#   port buffers, repair and clock tree, 12%             +371 um2
-#   taps, one per 25 um of row and two end caps           +66 um2
-#   final, (2799 + 292) x 1.12 + 66                      3528 um2
-# At 58% that is a core of 3528 / 0.58 = 6083 um2 (78 um square), which the
-# synthesized netlist fills to 2799 / 6083 = 46%.
-export CORE_UTILIZATION = 46
+# The core is sized from the synthesized cell area for 58% at the end. The
+# routed tile of run 004 grew from the synthesized 2799 um2 to 3394 um2
+# (scan swap, port buffers, hold repair, the tree and taps), which is 21%:
+#   final cell area at 58%, 3394 / 0.58                  5852 um2 of core
+#   synthesized share of that core, 2799 / 5852           47.8%
+# At 48% the core is 76.3 um by 76.1 um and the routed tile fills 58.0%.
+export CORE_UTILIZATION = 48
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 1.08
 

@@ -128,33 +128,78 @@ doc/images/$(TILE)_placed.png: $(TILE_BUILD)/$(TILE)_placed.def flow/tile/image.
 # ABSTRACT VIEWS
 # make tile-abstract writes them from the placed tile, for the top's first
 # placement. Its clock is still ideal, so they carry no latency of the
-# tile's own tree. TILE_ABSTRACT=final takes the routed tile instead.
-TILE_ABSTRACT ?= placed
-ifeq ($(TILE_ABSTRACT),final)
-TILE_VIEWS := $(TILE_BUILD)/views_final
-TILE_VIEW_SOURCE := $(TILE_RESULTS)/6_final.odb
-TILE_VIEW_VARS = VIEW_DB=$(TILE_VIEW_SOURCE) VIEW_SPEF=$(TILE_RESULTS)/6_final.spef
-else
+# tile's own tree.
 TILE_VIEWS := $(TILE_BUILD)/views
-TILE_VIEW_SOURCE := $(TILE_RESULTS)/3_place.odb
-TILE_VIEW_VARS = VIEW_DB=$(TILE_VIEW_SOURCE)
-endif
-TILE_VIEW_VARS += VIEW_SDC=$(TILE_SDC) SDC_NO_DRIVING_CELL=1 VIEW_SET_RC=$(ASAP7_DIR)/setRC.tcl
+TILE_VIEW_VARS := VIEW_DB=$(TILE_RESULTS)/3_place.odb VIEW_SDC=$(TILE_SDC) SDC_NO_DRIVING_CELL=1 \
+	VIEW_SET_RC=$(ASAP7_DIR)/setRC.tcl
 
 .PHONY: tile-abstract
 tile-abstract: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib
 
-$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib: $(TILE_VIEW_SOURCE) $(TILE_SDC) flow/tile/abstract.tcl
+$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_VIEWS)/ss.log,$(TILE_VIEW_VARS) \
 		VIEW_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT))' VIEW_LIBRARY=$(TILE)_ss \
 		VIEW_LIB=$(TILE_VIEWS)/$(TILE)_ss.lib VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef)
 
-$(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_VIEW_SOURCE) $(TILE_SDC) flow/tile/abstract.tcl
+$(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_VIEWS)/ff.log,$(TILE_VIEW_VARS) \
 		VIEW_LIBS='$(strip $(call asap7_libs,FF,LVT SLVT))' VIEW_LIBRARY=$(TILE)_ff \
 		VIEW_LIB=$(TILE_VIEWS)/$(TILE)_ff.lib)
+
+# SIGN-OFF
+# The whole run on the routed tile. The verdict file is written only when
+# the run ends in PASS or OPEN, so a failed run is tried again. After a
+# change that moves the figures, TILE_SIGNOFF_ARGS=--record renews the
+# tile's row of runs/signoff.csv.
+TILE_SIGNOFF := build/signoff/$(TILE)
+TILE_VERDICT := $(TILE_BUILD)/signoff_verdict.txt
+TILE_SIGNOFF_ARGS ?=
+
+.PHONY: tile-signoff
+tile-signoff: $(TILE_VERDICT)
+
+$(TILE_VERDICT): $(TILE_BUILD)/$(TILE)_final.def $(TILE_BUILD)/$(TILE).gds $(TILE_NETLIST) $(TILE_SDC) \
+		$(TILE_DESIGN) signoff/$(TILE).toml signoff/$(TILE).limits.toml
+	signoff run signoff/$(TILE).toml --out $(TILE_SIGNOFF) -j $(THREADS) $(TILE_SIGNOFF_ARGS) > $(TILE_BUILD)/signoff.log 2>&1 \
+		|| { tail -30 $(TILE_BUILD)/signoff.log; false; }
+	tail -1 $(TILE_BUILD)/signoff.log > $@
+	@cat $@
+
+# HAND-OFF
+# Views of the signed-off tile for the top. Each Liberty file is written in
+# a session that loads only its own corner, from the SDC without driving
+# cells, with the parasitics that sign-off extracted for that corner. The
+# netlist and parasitics are sign-off's too, so that the top's flat timing
+# reads the same wires as the tile's run.
+TILE_HANDOFF := $(TILE_BUILD)/views_final
+TILE_CORNERS := ss tt ff
+tile_corner = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
+
+.PHONY: tile-handoff
+tile-handoff: $(TILE_HANDOFF)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(TILE_HANDOFF)/$(TILE)_$(corner).lib \
+	$(TILE_HANDOFF)/$(TILE)_$(corner).spef) $(TILE_HANDOFF)/$(TILE).v $(TILE_HANDOFF)/$(TILE).sdc $(TILE_BUILD)/$(TILE).gds
+	@ls -l $^
+
+$(TILE_HANDOFF)/$(TILE)_%.lib: $(TILE_VERDICT) $(TILE_SDC) flow/tile/abstract.tcl
+	mkdir -p $(@D)
+	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_HANDOFF)/$*.log, \
+		VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_SIGNOFF)/parasitics/$(call tile_corner,$*).spef \
+		VIEW_SDC=$(TILE_SDC) SDC_NO_DRIVING_CELL=1 VIEW_SET_RC=$(ASAP7_DIR)/setRC.tcl \
+		VIEW_LIBS='$(strip $(call asap7_libs,$(call tile_corner,$*),LVT SLVT))' VIEW_LIBRARY=$(TILE)_$* VIEW_LIB=$@ \
+		$(if $(filter ss,$*),VIEW_LEF=$(TILE_HANDOFF)/$(TILE).lef VIEW_SDC_OUT=$(TILE_HANDOFF)/$(TILE).sdc))
+
+# The LEF and the resolved SDC come from the slow corner's session.
+$(TILE_HANDOFF)/$(TILE).lef $(TILE_HANDOFF)/$(TILE).sdc: $(TILE_HANDOFF)/$(TILE)_ss.lib ;
+
+$(TILE_HANDOFF)/$(TILE)_%.spef: $(TILE_VERDICT)
+	mkdir -p $(@D)
+	cp $(TILE_SIGNOFF)/parasitics/$(call tile_corner,$*).spef $@
+
+$(TILE_HANDOFF)/$(TILE).v: $(TILE_VERDICT)
+	mkdir -p $(@D)
+	cp $(TILE_SIGNOFF)/layout/final.v $@
 
 # EQUIVALENCE
 # The synthesized and the routed netlist against the RTL, the routed one in
