@@ -12,7 +12,7 @@ include flow/top/top.mk
 include checks/checks.mk
 include checks/scan.mk
 
-.PHONY: all ci check-model bench early signoff clean
+.PHONY: all ci check-model function early signoff clean
 
 # MODEL
 check-model:
@@ -20,10 +20,10 @@ check-model:
 
 # FUNCTION
 # The bench runs on the RTL under the sign-off command, each level with its
-# own output folder.
-bench:
-	signoff run signoff/mxu_top.toml --only lock,design,bench --out build/signoff/top-bench
-	signoff run signoff/mxu_tile.toml --only lock,design,bench --out build/signoff/tile-bench
+# own output folder; mutants and coverage follow the passing bench.
+function:
+	signoff run signoff/mxu_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/top-function
+	signoff run signoff/mxu_tile.toml --only lock,design,bench,mutants -j 4 --out build/signoff/tile-function
 
 # EARLY CHECKS
 # Constraints and taps of the placed tile, and the top's constraints on its
@@ -33,7 +33,7 @@ early: tile-place top-synth
 	signoff run signoff/mxu_top.toml --early build/mxu_top/synth/mxu_top.v --out build/signoff/top-early
 
 # CONTINUOUS INTEGRATION
-ci: check-model bench tile-place tile-check tile-equiv early
+ci: check-model function tile-place tile-stage-check tile-check tile-equiv-placed early
 
 clean:
 	rm -rf build/*

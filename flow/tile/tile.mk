@@ -112,6 +112,15 @@ $(TILE_BUILD)/$(TILE)_final.def $(TILE_BUILD)/$(TILE).gds: $(TILE_RESULTS)/6_fin
 # CHECKS
 TILE_LEFS := $(SYNTH_LEFS)
 
+# The placed tile against its constraints: every name in them matches, every
+# endpoint is constrained, every supply pin is on a supply net and the
+# placement is legal.
+.PHONY: tile-stage-check
+tile-stage-check: $(TILE_RESULTS)/3_place.odb flow/check_stage.tcl
+	$(call pnr_script,flow/check_stage.tcl,$(TILE_BUILD)/stage_check.log,\
+		STAGE_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT))' STAGE_DB=$< STAGE_SDC=$(TILE_SDC))
+	@tail -1 $(TILE_BUILD)/stage_check.log
+
 tile-check: $(TILE_BUILD)/$(TILE)_placed.def
 	CHECK_DEF=$< CHECK_LEFS='$(TILE_LEFS)' openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
@@ -204,9 +213,18 @@ $(TILE_HANDOFF)/$(TILE).v: $(TILE_VERDICT)
 # EQUIVALENCE
 # The synthesized and the routed netlist against the RTL, the routed one in
 # functional mode, with scan_en low and the scan outputs left out
-.PHONY: tile-equiv-final
+.PHONY: tile-equiv-final tile-equiv-placed
 tile-equiv: $(TILE_BUILD)/equiv_synth/report.json
+tile-equiv-placed: $(TILE_BUILD)/equiv_placed/report.json
 tile-equiv-final: $(TILE_BUILD)/equiv_final/report.json
+
+# The placed netlist, with scan flops, chains and port buffers, is the last
+# netlist of the flow that CI runs.
+$(TILE_BUILD)/$(TILE)_placed.v: $(TILE_RESULTS)/3_place.odb flow/tile/write_netlist.tcl
+	$(call pnr_script,flow/tile/write_netlist.tcl,$(TILE_BUILD)/placed_netlist.log,NETLIST_DB=$< NETLIST_FILE=$@)
+
+$(TILE_BUILD)/equiv_placed/report.json: $(TILE_BUILD)/$(TILE)_placed.v
+	@$(call tile_timed,equivalence placed,$(call equivalence,$(TILE),$(TILE_RTL),$<,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv_placed,echo "constants: {scan_en: 0}";,scan_out))
 
 $(TILE_BUILD)/equiv_synth/report.json: $(TILE_NETLIST)
 	@$(call tile_timed,equivalence,$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_NETLIST),$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv_synth,,))
