@@ -28,9 +28,9 @@ function:
 # EARLY CHECKS
 # Constraints and taps of the placed tile, and the top's constraints on its
 # synthesized netlist.
-early: tile-place top-synth
+early: tile-place tile-abstract top-synth
 	signoff run signoff/mxu_tile.toml --early build/mxu_tile/mxu_tile_placed.def --out build/signoff/tile-early
-	signoff run signoff/mxu_top.toml --early build/mxu_top/synth/mxu_top.v --out build/signoff/top-early
+	signoff run signoff/mxu_top.toml -D tile_views=build/mxu_tile/views --early build/mxu_top/synth/mxu_top.v --out build/signoff/top-early
 
 # CONTINUOUS INTEGRATION
 ci: check-model function tile-place tile-stage-check tile-check tile-equiv-placed early

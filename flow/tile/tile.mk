@@ -143,13 +143,19 @@ TILE_VIEW_VARS := VIEW_DB=$(TILE_RESULTS)/3_place.odb VIEW_SDC=$(TILE_SDC) SDC_N
 	VIEW_SET_RC=$(ASAP7_DIR)/setRC.tcl
 
 .PHONY: tile-abstract
-tile-abstract: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib
+tile-abstract: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib $(TILE_VIEWS)/$(TILE)_ff.lib
 
 $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_VIEWS)/ss.log,$(TILE_VIEW_VARS) \
 		VIEW_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT))' VIEW_LIBRARY=$(TILE)_ss \
 		VIEW_LIB=$(TILE_VIEWS)/$(TILE)_ss.lib VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef)
+
+$(TILE_VIEWS)/$(TILE)_tt.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/tile/abstract.tcl
+	mkdir -p $(TILE_VIEWS)
+	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_VIEWS)/tt.log,$(TILE_VIEW_VARS) \
+		VIEW_LIBS='$(strip $(call asap7_libs,TT,LVT SLVT))' VIEW_LIBRARY=$(TILE)_tt \
+		VIEW_LIB=$(TILE_VIEWS)/$(TILE)_tt.lib)
 
 $(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
