@@ -33,7 +33,7 @@ early: tile-place tile-abstract top-synth
 	signoff run signoff/mxu_top.toml -D tile_views=build/mxu_tile/views --early build/mxu_top/synth/mxu_top.v --out build/signoff/top-early
 
 # CONTINUOUS INTEGRATION
-ci: check-model function tile-place tile-stage-check tile-check tile-equiv-placed early
+ci: check-model function tile-place tile-stage-check tile-check tile-equiv-placed early top-check
 
 clean:
 	rm -rf build/*
