@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Targets that the sign-off command does not measure: the SLVT share of each
+level's routed layout and the split of the static IR drop between levels."""
+
+import argparse
+import json
+import re
+import sys
+
+SLVT_LIMIT_PCT = 25.0
+RAIL_LIMIT_PCT = 3.0
+
+
+def cell_counts(def_path):
+    """Count placed cells by threshold flavour in a DEF's COMPONENTS."""
+    counts = {"SLVT": 0, "other": 0}
+    in_components = False
+    component = re.compile(r"^\s*-\s+\S+\s+(\S+)")
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not in_components:
+                continue
+            match = component.match(line)
+            if not match:
+                continue
+            master = match.group(1)
+            if master.startswith(("TAPCELL", "FILLER", "DECAP")) or "_ASAP7_" not in master:
+                continue
+            counts["SLVT" if master.endswith("_SL") else "other"] += 1
+    if not in_components:
+        raise ValueError(f"{def_path}: no COMPONENTS section")
+    return counts
+
+
+def ir_drop(report_path):
+    with open(report_path) as handle:
+        report = json.load(handle)
+    figures = report.get("figures", {})
+    if "ir_drop_pct" not in figures:
+        raise ValueError(f"{report_path}: no ir_drop_pct figure")
+    return figures["ir_drop_pct"], report.get("verdict")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", action="append", nargs=3, metavar=("NAME", "DEF", "REPORT"),
+                        required=True, help="a level's routed DEF and its whole sign-off report.json")
+    args = parser.parse_args()
+
+    failures = 0
+    total_drop = 0.0
+    for name, def_path, report_path in args.level:
+        try:
+            counts = cell_counts(def_path)
+            drop, verdict = ir_drop(report_path)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {name}: {error}")
+            failures += 1
+            continue
+        cells = counts["SLVT"] + counts["other"]
+        share = 100.0 * counts["SLVT"] / cells if cells else 100.0
+        state = "pass" if share <= SLVT_LIMIT_PCT else "FAIL"
+        failures += state == "FAIL"
+        print(f"{state} {name}: SLVT {counts['SLVT']} of {cells} cells, {share:.1f}% (at most {SLVT_LIMIT_PCT}%)")
+        print(f"     {name}: static IR drop {drop:.2f}% (sign-off verdict {verdict})")
+        total_drop += drop
+
+    state = "pass" if total_drop <= RAIL_LIMIT_PCT and failures == 0 else "FAIL"
+    failures += total_drop > RAIL_LIMIT_PCT
+    print(f"{state} IR drop of the levels together {total_drop:.2f}% (at most {RAIL_LIMIT_PCT}% per rail)")
+    print("TARGETS PASS" if failures == 0 else f"TARGETS FAIL: {failures}")
+    return 0 if failures == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
