@@ -1,0 +1,5 @@
+# Hold repair on the routed top: the place-and-route tool's own round of
+# repair, routing and extraction, which undoes a round that makes things
+# worse. flow/top/eco.tcl loads the design and saves it.
+repair_routed_timing -rounds 3 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -extract_args [list -ext_model_file $::env(TOP_RC_RULES)]
