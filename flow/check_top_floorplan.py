@@ -10,6 +10,7 @@ END_SHARE = 0.15  # the end of an edge is its outer 15%
 MIN_PIN_STEP = 0.048  # one M4 or M5 track
 MAX_STRIP_UTILIZATION = 0.70  # over the whole strip, row halo included
 SIGNAL_LAYERS = ("M2", "M7")
+FILL_PREFIXES = ("FILLER", "DECAP")  # fill of a routed layout, not logic
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -218,13 +219,16 @@ def main():
         if not LAYER_ORDER.index(SIGNAL_LAYERS[0]) <= LAYER_ORDER.index(layer) <= LAYER_ORDER.index(SIGNAL_LAYERS[1]):
             fail("layers: a signal wire on %s at (%.3f, %.3f)" % (layer, x0, y0))
         elif layer != "M7":
+            # A wire below M7 may reach a tile pin at the edge, but no part
+            # of it may cross the tile's inside, even with both ends outside.
             for tx, ty in ((t[2], t[3]) for t in tiles):
-                inside = lambda px, py: tx + 0.5 < px < tx + tile_width - 0.5 and ty + 0.5 < py < ty + tile_height - 0.5
-                if inside(x0, y0) or inside(x1, y1):
+                left, right = tx + 0.5, tx + tile_width - 0.5
+                bottom, top = ty + 0.5, ty + tile_height - 0.5
+                if min(x0, x1) < right and max(x0, x1) > left and min(y0, y1) < top and max(y0, y1) > bottom:
                     over_tiles += 1
                     break
     if over_tiles:
-        fail("layers: %d signal wire ends below M7 over tiles" % over_tiles)
+        fail("layers: %d signal wires below M7 cross tiles" % over_tiles)
     if not wires:
         notes.append("layers: no routing in this DEF, only the flow's settings are checked")
 
@@ -238,7 +242,7 @@ def main():
         "south": (array[0], core[1], array[2], array[1]),
         "northwest": (core[0], array[3], array[0], core[3]),
     }
-    placed = [c for c in components if c[1] != args.tile and c[2] is not None]
+    placed = [c for c in components if c[1] != args.tile and c[2] is not None and not c[1].startswith(FILL_PREFIXES)]
     if not placed:
         notes.append("strips: no placed cells yet")
     for strip, (x0, y0, x1, y1) in strips.items():

@@ -23,3 +23,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 008,2026-12-20,4f35332+,tile,signoff,7.4,0.0,6.1,,0,,,56.0,timing layout logic and decks on the layout of run 004; all pass
 008,2026-12-20,4f35332+,tile,final,8.6,0.0,1.4,0,0,22023,3369.1,58.0,core at 48% of the synthesized area; die 78.52 um square; 823 hold buffers after the tree
 008,2026-12-20,4f35332+,tile,signoff,8.7,0.0,6.0,,0,21033,3340.2,58.0,whole run PASS with --record; the first whole run failed only record for want of a row
+010,2026-12-20,a92d687+,top,signoff,91.9,0.0,11.4,0,0,31816,4328.4,16.3,draft with routed tile views: timing layout logic lvs levels pass; ir 3.15% VDD 3.29% VSS with tile power; committed config errors without a typical tile view

@@ -9,7 +9,10 @@ export VERILOG_FILES = $(sort $(wildcard $(TOP_ROOT)/rtl/mxu_*.v))
 export SDC_FILE = $(TOP_ROOT)/constraints/mxu_top.sdc
 
 # TILE VIEWS
-TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/mxu_tile/views
+# The routed tile's hand-off views. The placed views in build/mxu_tile/views
+# have an ideal clock, whose pin loads the tree with 355 fF.
+TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/mxu_tile/views_final
+TOP_TILE_GDS ?= $(TOP_ROOT)/build/mxu_tile/mxu_tile.gds
 export ADDITIONAL_LEFS += $(abspath $(TOP_TILE_VIEWS)/mxu_tile.lef)
 
 # LIBRARIES AND CORNERS
@@ -73,7 +76,42 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+
+# Hold is repaired after the tree, after global routing and on the routed
+# top, and each step pads again every end within the margin. At 10 ps that
+# took 3,000 more delay cells than at 4 ps, and the top over its ceiling of
+# cells. Sign-off's hold at FF came within 1 ps of the flow's.
+export HOLD_SLACK_MARGIN = 4
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+
+# CLOCK TREE
+# clock_trunk.tcl builds the trunk, the H-tree to the tile clock pins and
+# the roots of the strip branches, and hands the leaf nets to the tree
+# builder. cts_post.tcl delays each branch to the latest one, stitches the
+# core scan chains again by clock leaf (scan_order.tcl), reads the
+# constraints again against the built tree, and only then repairs timing.
+# The flow has unset SDC_FILE by then, so the path goes under a name of
+# its own. Times are in ps.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export TOP_SDC = $(SDC_FILE)
+export TOP_TILE_SLOW_VIEW = $(abspath $(TOP_TILE_VIEWS)/mxu_tile_ss.lib)
+export TOP_TILE_FAST_VIEW = $(abspath $(TOP_TILE_VIEWS)/mxu_tile_ff.lib)
+export TOP_CTS_MAX_SKEW = 30
+export TOP_CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
+
+# ROUTING
+# Repair after global routing keeps 10% of slew and load in hand for the
+# difference between its estimate and sign-off extraction; without it the
+# scan enable tree ended 1% over at SS.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
+# FINISH
+# The tiles' own layout is merged into the GDS.
+export ADDITIONAL_GDS = $(abspath $(TOP_TILE_GDS))

@@ -11,8 +11,24 @@ gui::show {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/Macro" visible true
     gui::set_display_controls "Shape Types/Pins" visible true
-    gui::set_display_controls "Layers/M4" visible true
-    gui::set_display_controls "Layers/M5" visible true
+    set layers {M4 M5}
+    if {[info exists ::env(IMAGE_LAYERS)]} {
+        set layers $::env(IMAGE_LAYERS)
+        foreach control {Nets/Signal Nets/Clock "Shape Types/Routing/*"} {
+            gui::set_display_controls $control visible true
+        }
+        foreach control {Nets/Power Nets/Ground} {
+            gui::set_display_controls $control visible false
+        }
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] in {ROUTING CUT} && [lsearch $layers [$layer getName]] < 0} {
+                gui::set_display_controls "Layers/[$layer getName]" visible false
+            }
+        }
+    }
+    foreach layer $layers {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
     gui::set_display_controls "Misc/Scale bar" visible true
 
     set colours {g_west 0 g_north 1 u_drain 2 u_sequencer 3 u_a_control 3 u_b_control 3 u_config_receiver 3 u_ring_node 4 u_core_reset 5 u_ring_reset 5}

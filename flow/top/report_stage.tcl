@@ -7,11 +7,28 @@ foreach lib $::env(TOP_FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $::env(TOP_DB)
+set routed [info exists ::env(TOP_SPEF)]
+set built [info exists ::env(TOP_PROPAGATED)]
+if {$built} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(TOP_STAGE_SDC)
 source $::env(TOP_SET_RC)
-estimate_parasitics -placement
+if {$built} {
+    set_propagated_clock [all_clocks]
+}
+if {$routed} {
+    read_spef -corner slow $::env(TOP_SPEF)
+    read_spef -corner fast $::env(TOP_SPEF)
+} else {
+    # Clock wires priced as in the tree step
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
-write_def $::env(TOP_DEF)
+if {[info exists ::env(TOP_DEF)]} {
+    write_def $::env(TOP_DEF)
+}
 
 # FIGURES
 set block [ord::get_db_block]
@@ -60,6 +77,9 @@ puts $report "plain_flops $plain_flops"
 puts $report "clock_gates $clock_gates"
 puts $report "taps $taps"
 puts $report "slvt_pct [format %.1f [expr {100.0 * $slvt_count / $cell_count}]]"
+if {[info exists ::env(TOP_CLOCKS)]} {
+    source [file join [file dirname [info script]] clock_report.tcl]
+}
 close $report
 
 # PATHS

@@ -10,18 +10,24 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 TOP_THREADS ?= 6
 
-TOP_TILE_VIEWS ?= build/mxu_tile/views
+TOP_TILE_VIEWS ?= build/mxu_tile/views_final
 TOP_TILE_LEF := $(TOP_TILE_VIEWS)/mxu_tile.lef
 TOP_TILE_SLOW := $(TOP_TILE_VIEWS)/mxu_tile_ss.lib
 TOP_TILE_FAST := $(TOP_TILE_VIEWS)/mxu_tile_ff.lib
-export TOP_TILE_VIEWS
+TOP_TILE_GDS ?= build/mxu_tile/mxu_tile.gds
+export TOP_TILE_VIEWS TOP_TILE_GDS
 
 # Cells that neither synthesis nor repair may use: the platform's list, flops
 # without a scan twin, SLVT flops and clock gates, and RVT, which is loaded
 # only for the ports' driving cell.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRH* DHL* DLL* \
+TOP_DONT_USE_COMMON := *x1p*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRH* DHL* DLL* \
 	DFFHQN*_ASAP7_75t_SL *_ASAP7_75t_R
-TOP_SYNTH_DONT_USE := $(filter-out ICG*,$(TOP_DONT_USE)) ICG*_ASAP7_75t_SL
+TOP_SYNTH_DONT_USE := $(TOP_DONT_USE_COMMON) *xp*_ASAP7* ICG*_ASAP7_75t_SL
+
+# Layout frees the delay cells (HB1xp67 to HB4xp67) from the platform's
+# list for hold repair. Every port register has a 0 ps input hold budget,
+# and with BUFx2 alone repair took over 11,000 buffers.
+TOP_DONT_USE := $(TOP_DONT_USE_COMMON) ICG* $(foreach family,A F HA I M N O X,$(family)*xp*_ASAP7*)
 
 TOP_RTL := $(sort $(wildcard rtl/*.v))
 TOP_LEFS := $(SYNTH_LEFS) $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_TILE_LEF)
@@ -29,10 +35,13 @@ TOP_STAGE_VARS = TOP_SLOW_LIBS='$(strip $(call asap7_libs,SS,LVT RVT SLVT) $(TOP
 	TOP_FAST_LIBS='$(strip $(call asap7_libs,FF,LVT RVT SLVT) $(TOP_TILE_FAST))' \
 	TOP_SET_RC=$(ASAP7_DIR)/setRC.tcl
 
-.PHONY: top-synth top-floorplan top-place top-check top-image top-congestion
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-signoff top-check top-image top-image-routed top-congestion
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/$(TOP)_floorplan.def
 top-place: $(TOP_BUILD)/$(TOP)_placed.def
+top-cts: $(TOP_BUILD)/$(TOP)_cts.txt
+top-route: $(TOP_RESULTS)/5_4_eco.odb
+top-final: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds
 
 # SYNTHESIS
 # The tile is a black box timed by its slow view. The RVT buffers give the
@@ -73,6 +82,63 @@ $(TOP_BUILD)/$(TOP)_placed.def: $(TOP_RESULTS)/3_place.odb flow/top/report_stage
 		TOP_REPORT=$(TOP_BUILD)/placed.txt TOP_PATHS=$(TOP_BUILD)/placed_paths.rpt)
 	@cat $(TOP_BUILD)/placed.txt
 
+# CLOCK TREE
+# Trunk, H-tree and strip branches, the leaf trees, the branch balance,
+# then timing repair against the built tree.
+$(TOP_RESULTS)/4_cts.odb: private THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) \
+		flow/top/clock_trunk.tcl flow/top/cts_post.tcl flow/top/scan_order.tcl
+	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-cts,$(TOP_BUILD)/cts.log)
+
+$(TOP_BUILD)/$(TOP)_cts.txt: private THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/$(TOP)_cts.txt: $(TOP_RESULTS)/4_cts.odb flow/top/report_stage.tcl flow/top/clock_report.tcl
+	@$(call pnr_script,flow/top/report_stage.tcl,$(TOP_BUILD)/cts_report.log,\
+		$(TOP_STAGE_VARS) TOP_DB=$< TOP_STAGE_SDC=$(TOP_SDC) TOP_PROPAGATED=1 \
+		TOP_REPORT=$@ TOP_PATHS=$(TOP_BUILD)/cts_paths.rpt TOP_CLOCKS=$(TOP_BUILD)/cts_clocks.rpt)
+	@cat $@
+
+# ROUTING
+# Global routing with repair, detailed routing with antenna repair, and
+# filler cells.
+$(TOP_RESULTS)/5_3_fillcell.odb: private THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/top/global_route_pre.tcl
+	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-route,$(TOP_BUILD)/route.log)
+
+# Hold repair on the routed top with extracted wires. The result takes the
+# place of the flow's routed database, which the finishing steps read.
+TOP_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+TOP_HOLD_MARGIN := $(shell awk '/^export HOLD_SLACK_MARGIN/ {print $$4}' $(TOP_CONFIG))
+
+$(TOP_RESULTS)/5_4_eco.odb: private THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/top/eco.tcl tools/top_eco.tcl
+	@$(call pnr_script,flow/top/eco.tcl,$(TOP_BUILD)/eco.log,\
+		$(TOP_STAGE_VARS) TOP_DB=$< TOP_STAGE_SDC=$(TOP_SDC) TOP_DONT_USE='$(TOP_DONT_USE)' \
+		TOP_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
+		TOP_ECO_ROUND=tools/top_eco.tcl TOP_ECO_DB=$@)
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+# FINISH
+# Final report and DEF, then the GDS with the tiles' GDS merged in.
+$(TOP_RESULTS)/6_final.odb: private THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_4_eco.odb $(TOP_TILE_GDS) flow/top/layer_rc.tcl
+	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-finish do-gds,$(TOP_BUILD)/final.log)
+
+$(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds: private THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds &: $(TOP_RESULTS)/6_final.odb flow/top/report_stage.tcl flow/top/clock_report.tcl
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/$(TOP)_final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/$(TOP).gds
+	@$(call pnr_script,flow/top/report_stage.tcl,$(TOP_BUILD)/final_report.log,\
+		$(TOP_STAGE_VARS) TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_STAGE_SDC=$(TOP_SDC) TOP_PROPAGATED=1 \
+		TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_REPORT=$(TOP_BUILD)/final.txt \
+		TOP_PATHS=$(TOP_BUILD)/final_paths.rpt TOP_CLOCKS=$(TOP_BUILD)/final_clocks.rpt)
+	@cat $(TOP_BUILD)/final.txt
+
+# SIGN-OFF
+top-signoff: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_THREADS)
+
 # CHECKS
 top-check: $(TOP_BUILD)/$(TOP)_placed.def
 	python3 flow/check_top_floorplan.py --def $< $(foreach lef,$(TOP_LEFS),--lef $(lef)) --config $(TOP_CONFIG)
@@ -83,6 +149,13 @@ top-image: doc/images/$(TOP)_placed.png
 doc/images/$(TOP)_placed.png: $(TOP_BUILD)/$(TOP)_placed.def flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=640 IMAGE_FILE=$(abspath $@) \
 		openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+top-image-routed: doc/images/$(TOP)_routed.png
+
+# The routed picture shows the signal layers above the tiles, M6 and M7.
+doc/images/$(TOP)_routed.png: $(TOP_BUILD)/$(TOP)_final.def flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=640 IMAGE_LAYERS='M6 M7' \
+		IMAGE_FILE=$(abspath $@) openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP_BUILD)/image_routed.log 2>&1
 
 # CONGESTION
 # Global route of the placed top, and the nets that cross the east strip.

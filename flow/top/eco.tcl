@@ -1,0 +1,37 @@
+# DESIGN
+# The routed top with extracted wires, the constraints as after the tree.
+define_corners slow fast
+foreach lib $::env(TOP_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(TOP_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(TOP_DB)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_STAGE_SDC)
+source $::env(TOP_SET_RC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(TOP_DONT_USE)
+extract_parasitics -ext_model_file $::env(TOP_RC_RULES)
+report_worst_slack -min
+report_worst_slack -max
+
+# HOLD REPAIR
+# Global routing leaves the launch registers beside the tiles a few ps
+# short of the tiles' input hold at FF once the wires are extracted. The
+# round of repair, routing and extraction is the router's own, so it
+# stands with the tool layer.
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M6-M7
+source $::env(TOP_ECO_ROUND)
+
+# FILL AND SAVE
+filler_placement $::env(TOP_FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(TOP_ECO_DB)
+
+extract_parasitics -ext_model_file $::env(TOP_RC_RULES)
+report_worst_slack -min
+report_worst_slack -max
