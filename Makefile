@@ -12,7 +12,9 @@ include flow/top/top.mk
 include checks/checks.mk
 include checks/scan.mk
 
-.PHONY: all ci check-model function early signoff clean
+.PHONY: all ci check-model function early signoff targets handoff clean
+
+all: handoff
 
 # MODEL
 check-model:
@@ -34,6 +36,40 @@ early: tile-place tile-abstract top-synth
 
 # CONTINUOUS INTEGRATION
 ci: check-model function tile-place tile-stage-check tile-check tile-equiv-placed early top-check
+
+# SIGN-OFF
+# Every level from its sources to GDS, the whole sign-off run of the tile and
+# then of the top, and the project's own checks across the hierarchy.
+signoff:
+	$(MAKE) tile-signoff tile-handoff
+	$(MAKE) top-final
+	$(MAKE) top-signoff
+	$(MAKE) tile-check top-check flat-timing flat-stall-report clock-report scan-shift four-state targets
+
+targets:
+	$(PYTHON) checks/targets.py \
+		--level mxu_tile build/mxu_tile/mxu_tile_final.def build/signoff/mxu_tile/report.json \
+		--level mxu_top build/mxu_top/mxu_top_final.def build/signoff/mxu_top/report.json
+
+# HAND-OFF
+# The signed-off views of both levels, gathered for chip integration.
+HANDOFF := build/handoff
+TOP_SIGNOFF_OUT := build/signoff/mxu_top
+
+handoff: tile-handoff top-final
+	mkdir -p $(HANDOFF)
+	cp build/mxu_tile/views_final/mxu_tile.lef build/mxu_tile/views_final/mxu_tile_*.lib \
+		build/mxu_tile/views_final/mxu_tile_*.spef build/mxu_tile/views_final/mxu_tile.v \
+		build/mxu_tile/views_final/mxu_tile.sdc build/mxu_tile/mxu_tile.gds $(HANDOFF)/
+	cp build/mxu_top/mxu_top.gds $(HANDOFF)/
+	cp constraints/mxu_top.sdc $(HANDOFF)/
+	$(call pnr_script,flow/write_abstract.tcl,$(HANDOFF)/mxu_top_lef.log,\
+		ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/mxu_top.lef)
+	cp $(TOP_SIGNOFF_OUT)/layout/final.v $(HANDOFF)/mxu_top.v
+	for corner in SS TT FF; do \
+		cp $(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/mxu_top_$$corner.spef; \
+	done
+	ls -l $(HANDOFF)
 
 clean:
 	rm -rf build/*
