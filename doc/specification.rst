@@ -378,6 +378,11 @@ enters north and leaves south straight below. Clock and scan pins are on the
 south edge, the clock pin at the same place on every tile. Signals route on
 M2 to M6, with M1 and M2 rails, M5 and M6 straps and supply pins on M6.
 
+The routed tile holds 3,340 um2 of cells (21,033 cells with its taps and
+hold buffers), so 58% final utilization needs 5,760 um2 of core. The tile's
+outline is therefore a die of 78.515 um by 78.515 um with a core of
+76.30 um by 76.14 um, which the routed tile fills to 58.0%.
+
 Top. Sixteen tiles in the same orientation, with channels of at most 10 um.
 Strips around the array hold the top's own cells: west (A ingress, launch
 registers beside each tile row), north (B ingress and launch registers above
@@ -388,7 +393,9 @@ columns 2u and 2u+1 on the north edge above tile column ``u``; result pins at
 the middle of the east edge, with ``res_credit`` at its north end; ring, reset
 and scan pins on the south edge; ``clk`` within 20 um of the southeast corner.
 The top routes signals on M2 to M7, and over the tiles on M7 only. M8 and M9
-carry power, fed as bump points on M9 at a regular pitch.
+carry power, fed as bump points on M9 at a regular pitch. With the tile of
+78.515 um, channels of 6.5 um and strips of 10 um (west), 9 um (north), 16 um
+(east) and 6 um (south), the top's outline is 361.72 um by 350.72 um.
 
 Clock. A trunk from the southeast clock pin along the south strip and up the
 central channel to the centre of the sixteen tile clock pins, on M6 and M7 at
@@ -418,3 +425,11 @@ LVT first, so flops and clock buffers are LVT.
 
 Cells. The tile is estimated at 27,000 cells and the top at 17,000 of its own.
 The sign-off ceilings are twice these.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``6fbcd0a``, when the whole flow and sign-off
+runs of both levels called for no RTL change and coverage reached 100% of
+lines and branches. Since then an RTL change needs a reason from a report, a
+review or a failing test.
