@@ -35,7 +35,10 @@ early: tile-place tile-abstract top-synth
 	signoff run signoff/mxu_top.toml -D tile_views=build/mxu_tile/views --early build/mxu_top/synth/mxu_top.v --out build/signoff/top-early
 
 # CONTINUOUS INTEGRATION
-ci: check-model function tile-place tile-stage-check tile-check tile-equiv-placed early top-check
+# The top is placed and checked on the placed tile's views, so that CI
+# needs no routed tile.
+ci: check-model function tile-place tile-stage-check tile-check tile-equiv-placed
+	$(MAKE) TOP_TILE_VIEWS=build/mxu_tile/views early top-check
 
 # SIGN-OFF
 # Every level from its sources to GDS, the whole sign-off run of the tile and
