@@ -24,3 +24,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 008,2026-12-20,4f35332+,tile,final,8.6,0.0,1.4,0,0,22023,3369.1,58.0,core at 48% of the synthesized area; die 78.52 um square; 823 hold buffers after the tree
 008,2026-12-20,4f35332+,tile,signoff,8.7,0.0,6.0,,0,21033,3340.2,58.0,whole run PASS with --record; the first whole run failed only record for want of a row
 010,2026-12-20,a92d687+,top,signoff,91.9,0.0,11.4,0,0,31816,4328.4,16.3,draft with routed tile views: timing layout logic lvs levels pass; ir 3.15% VDD 3.29% VSS with tile power; committed config errors without a typical tile view
+011,2026-12-20,50a7db7+,top,final,56.9,0.0,5.0,,,35724,4828.5,18.2,platform's list again so hold by buffers; M8 and M9 straps 1.8 um on 6.0 um; M7 5.4 um; 14852 hold cells
+011,2026-12-20,50a7db7+,top,final,64.5,0.0,6.5,,,35665,4811.4,18.1,hold margin 2 ps after global route and on the routed top; 14793 hold cells
+011,2026-12-20,50a7db7+,top,final,85.5,0.0,4.0,,,29487,4323.9,16.3,later hold repairs pad only ends under the margin; 8615 hold cells; IR 0.73% VDD 0.87% VSS; flat clock 616 ps at SS
+011,2026-12-20,50a7db7+,top,final,81.2,0.0,4.2,0,0,29193,4289.4,16.1,M7 straps back to 10.8 um; 8451 hold cells; IR 1.04% VDD 1.20% VSS; flat clock 599 ps and skew 89 ps at SS
+011,2026-12-20,50a7db7+,top,signoff,71.7,0.0,0.3,0,0,29193,4289.4,16.1,whole run PASS with --record; drc 0 beyond stock on 267 windows; IR 1.04% VDD 1.20% VSS; hold at FF 0.3 ps

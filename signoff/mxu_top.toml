@@ -66,44 +66,47 @@ reason = "scan flops are swapped in and chains stitched after the floorplan"
 
 [power]
 workload = "test=workload"
-# Bumps on M9 every 43.2 um, VDD and VSS staggered
+# Bumps on M9 every 42 um, VDD and VSS staggered
 sources.VDD = [
-    ["M9", 8.68, 21.6], ["M9", 8.68, 64.8], ["M9", 8.68, 108.0], ["M9", 8.68, 151.2],
-    ["M9", 8.68, 194.4], ["M9", 8.68, 237.6], ["M9", 8.68, 280.8], ["M9", 8.68, 324.0],
-    ["M9", 51.88, 21.6], ["M9", 51.88, 64.8], ["M9", 51.88, 108.0], ["M9", 51.88, 151.2],
-    ["M9", 51.88, 194.4], ["M9", 51.88, 237.6], ["M9", 51.88, 280.8], ["M9", 51.88, 324.0],
-    ["M9", 95.08, 21.6], ["M9", 95.08, 64.8], ["M9", 95.08, 108.0], ["M9", 95.08, 151.2],
-    ["M9", 95.08, 194.4], ["M9", 95.08, 237.6], ["M9", 95.08, 280.8], ["M9", 95.08, 324.0],
-    ["M9", 138.28, 21.6], ["M9", 138.28, 64.8], ["M9", 138.28, 108.0], ["M9", 138.28, 151.2],
-    ["M9", 138.28, 194.4], ["M9", 138.28, 237.6], ["M9", 138.28, 280.8], ["M9", 138.28, 324.0],
-    ["M9", 181.48, 21.6], ["M9", 181.48, 64.8], ["M9", 181.48, 108.0], ["M9", 181.48, 151.2],
-    ["M9", 181.48, 194.4], ["M9", 181.48, 237.6], ["M9", 181.48, 280.8], ["M9", 181.48, 324.0],
-    ["M9", 224.68, 21.6], ["M9", 224.68, 64.8], ["M9", 224.68, 108.0], ["M9", 224.68, 151.2],
-    ["M9", 224.68, 194.4], ["M9", 224.68, 237.6], ["M9", 224.68, 280.8], ["M9", 224.68, 324.0],
-    ["M9", 267.88, 21.6], ["M9", 267.88, 64.8], ["M9", 267.88, 108.0], ["M9", 267.88, 151.2],
-    ["M9", 267.88, 194.4], ["M9", 267.88, 237.6], ["M9", 267.88, 280.8], ["M9", 267.88, 324.0],
-    ["M9", 311.08, 21.6], ["M9", 311.08, 64.8], ["M9", 311.08, 108.0], ["M9", 311.08, 151.2],
-    ["M9", 311.08, 194.4], ["M9", 311.08, 237.6], ["M9", 311.08, 280.8], ["M9", 311.08, 324.0],
-    ["M9", 354.28, 21.6], ["M9", 354.28, 64.8], ["M9", 354.28, 108.0], ["M9", 354.28, 151.2],
-    ["M9", 354.28, 194.4], ["M9", 354.28, 237.6], ["M9", 354.28, 280.8], ["M9", 354.28, 324.0],
+    ["M9", 12.08, 12.0], ["M9", 12.08, 54.0], ["M9", 12.08, 96.0], ["M9", 12.08, 138.0],
+    ["M9", 12.08, 180.0], ["M9", 12.08, 222.0], ["M9", 12.08, 264.0], ["M9", 12.08, 306.0],
+    ["M9", 12.08, 348.0], ["M9", 54.08, 12.0], ["M9", 54.08, 54.0], ["M9", 54.08, 96.0],
+    ["M9", 54.08, 138.0], ["M9", 54.08, 180.0], ["M9", 54.08, 222.0], ["M9", 54.08, 264.0],
+    ["M9", 54.08, 306.0], ["M9", 54.08, 348.0], ["M9", 96.08, 12.0], ["M9", 96.08, 54.0],
+    ["M9", 96.08, 96.0], ["M9", 96.08, 138.0], ["M9", 96.08, 180.0], ["M9", 96.08, 222.0],
+    ["M9", 96.08, 264.0], ["M9", 96.08, 306.0], ["M9", 96.08, 348.0], ["M9", 138.08, 12.0],
+    ["M9", 138.08, 54.0], ["M9", 138.08, 96.0], ["M9", 138.08, 138.0], ["M9", 138.08, 180.0],
+    ["M9", 138.08, 222.0], ["M9", 138.08, 264.0], ["M9", 138.08, 306.0], ["M9", 138.08, 348.0],
+    ["M9", 180.08, 12.0], ["M9", 180.08, 54.0], ["M9", 180.08, 96.0], ["M9", 180.08, 138.0],
+    ["M9", 180.08, 180.0], ["M9", 180.08, 222.0], ["M9", 180.08, 264.0], ["M9", 180.08, 306.0],
+    ["M9", 180.08, 348.0], ["M9", 222.08, 12.0], ["M9", 222.08, 54.0], ["M9", 222.08, 96.0],
+    ["M9", 222.08, 138.0], ["M9", 222.08, 180.0], ["M9", 222.08, 222.0], ["M9", 222.08, 264.0],
+    ["M9", 222.08, 306.0], ["M9", 222.08, 348.0], ["M9", 264.08, 12.0], ["M9", 264.08, 54.0],
+    ["M9", 264.08, 96.0], ["M9", 264.08, 138.0], ["M9", 264.08, 180.0], ["M9", 264.08, 222.0],
+    ["M9", 264.08, 264.0], ["M9", 264.08, 306.0], ["M9", 264.08, 348.0], ["M9", 306.08, 12.0],
+    ["M9", 306.08, 54.0], ["M9", 306.08, 96.0], ["M9", 306.08, 138.0], ["M9", 306.08, 180.0],
+    ["M9", 306.08, 222.0], ["M9", 306.08, 264.0], ["M9", 306.08, 306.0], ["M9", 306.08, 348.0],
+    ["M9", 348.08, 12.0], ["M9", 348.08, 54.0], ["M9", 348.08, 96.0], ["M9", 348.08, 138.0],
+    ["M9", 348.08, 180.0], ["M9", 348.08, 222.0], ["M9", 348.08, 264.0], ["M9", 348.08, 306.0],
+    ["M9", 348.08, 348.0],
 ]
 sources.VSS = [
-    ["M9", 26.68, 43.2], ["M9", 26.68, 86.4], ["M9", 26.68, 129.6], ["M9", 26.68, 172.8],
-    ["M9", 26.68, 216.0], ["M9", 26.68, 259.2], ["M9", 26.68, 302.4], ["M9", 26.68, 345.6],
-    ["M9", 69.88, 43.2], ["M9", 69.88, 86.4], ["M9", 69.88, 129.6], ["M9", 69.88, 172.8],
-    ["M9", 69.88, 216.0], ["M9", 69.88, 259.2], ["M9", 69.88, 302.4], ["M9", 69.88, 345.6],
-    ["M9", 113.08, 43.2], ["M9", 113.08, 86.4], ["M9", 113.08, 129.6], ["M9", 113.08, 172.8],
-    ["M9", 113.08, 216.0], ["M9", 113.08, 259.2], ["M9", 113.08, 302.4], ["M9", 113.08, 345.6],
-    ["M9", 156.28, 43.2], ["M9", 156.28, 86.4], ["M9", 156.28, 129.6], ["M9", 156.28, 172.8],
-    ["M9", 156.28, 216.0], ["M9", 156.28, 259.2], ["M9", 156.28, 302.4], ["M9", 156.28, 345.6],
-    ["M9", 199.48, 43.2], ["M9", 199.48, 86.4], ["M9", 199.48, 129.6], ["M9", 199.48, 172.8],
-    ["M9", 199.48, 216.0], ["M9", 199.48, 259.2], ["M9", 199.48, 302.4], ["M9", 199.48, 345.6],
-    ["M9", 242.68, 43.2], ["M9", 242.68, 86.4], ["M9", 242.68, 129.6], ["M9", 242.68, 172.8],
-    ["M9", 242.68, 216.0], ["M9", 242.68, 259.2], ["M9", 242.68, 302.4], ["M9", 242.68, 345.6],
-    ["M9", 285.88, 43.2], ["M9", 285.88, 86.4], ["M9", 285.88, 129.6], ["M9", 285.88, 172.8],
-    ["M9", 285.88, 216.0], ["M9", 285.88, 259.2], ["M9", 285.88, 302.4], ["M9", 285.88, 345.6],
-    ["M9", 329.08, 43.2], ["M9", 329.08, 86.4], ["M9", 329.08, 129.6], ["M9", 329.08, 172.8],
-    ["M9", 329.08, 216.0], ["M9", 329.08, 259.2], ["M9", 329.08, 302.4], ["M9", 329.08, 345.6],
+    ["M9", 33.08, 33.0], ["M9", 33.08, 75.0], ["M9", 33.08, 117.0], ["M9", 33.08, 159.0],
+    ["M9", 33.08, 201.0], ["M9", 33.08, 243.0], ["M9", 33.08, 285.0], ["M9", 33.08, 327.0],
+    ["M9", 75.08, 33.0], ["M9", 75.08, 75.0], ["M9", 75.08, 117.0], ["M9", 75.08, 159.0],
+    ["M9", 75.08, 201.0], ["M9", 75.08, 243.0], ["M9", 75.08, 285.0], ["M9", 75.08, 327.0],
+    ["M9", 117.08, 33.0], ["M9", 117.08, 75.0], ["M9", 117.08, 117.0], ["M9", 117.08, 159.0],
+    ["M9", 117.08, 201.0], ["M9", 117.08, 243.0], ["M9", 117.08, 285.0], ["M9", 117.08, 327.0],
+    ["M9", 159.08, 33.0], ["M9", 159.08, 75.0], ["M9", 159.08, 117.0], ["M9", 159.08, 159.0],
+    ["M9", 159.08, 201.0], ["M9", 159.08, 243.0], ["M9", 159.08, 285.0], ["M9", 159.08, 327.0],
+    ["M9", 201.08, 33.0], ["M9", 201.08, 75.0], ["M9", 201.08, 117.0], ["M9", 201.08, 159.0],
+    ["M9", 201.08, 201.0], ["M9", 201.08, 243.0], ["M9", 201.08, 285.0], ["M9", 201.08, 327.0],
+    ["M9", 243.08, 33.0], ["M9", 243.08, 75.0], ["M9", 243.08, 117.0], ["M9", 243.08, 159.0],
+    ["M9", 243.08, 201.0], ["M9", 243.08, 243.0], ["M9", 243.08, 285.0], ["M9", 243.08, 327.0],
+    ["M9", 285.08, 33.0], ["M9", 285.08, 75.0], ["M9", 285.08, 117.0], ["M9", 285.08, 159.0],
+    ["M9", 285.08, 201.0], ["M9", 285.08, 243.0], ["M9", 285.08, 285.0], ["M9", 285.08, 327.0],
+    ["M9", 327.08, 33.0], ["M9", 327.08, 75.0], ["M9", 327.08, 117.0], ["M9", 327.08, 159.0],
+    ["M9", 327.08, 201.0], ["M9", 327.08, 243.0], ["M9", 327.08, 285.0], ["M9", 327.08, 327.0],
 ]
 
 [[timing.port]]

@@ -109,6 +109,7 @@ export TOP_CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
 # difference between its estimate and sign-off extraction; without it the
 # scan enable tree ended 1% over at SS.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
+export TOP_ROUTE_HOLD_TCL = $(TOP_ROOT)/tools/top_route_hold.tcl
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 

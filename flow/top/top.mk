@@ -24,10 +24,10 @@ TOP_DONT_USE_COMMON := *x1p*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRH* DHL* DLL* \
 	DFFHQN*_ASAP7_75t_SL *_ASAP7_75t_R
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE_COMMON) *xp*_ASAP7* ICG*_ASAP7_75t_SL
 
-# Layout frees the delay cells (HB1xp67 to HB4xp67) from the platform's
-# list for hold repair. Every port register has a 0 ps input hold budget,
-# and with BUFx2 alone repair took over 11,000 buffers.
-TOP_DONT_USE := $(TOP_DONT_USE_COMMON) ICG* $(foreach family,A F HA I M N O X,$(family)*xp*_ASAP7*)
+# Layout keeps the platform's whole list. The HB1xp67 to HB4xp67 delay
+# cells, once freed for hold repair, broke the kit's deck in and beside
+# them (V0.AUX, GCUT.AUX).
+TOP_DONT_USE := $(TOP_DONT_USE_COMMON) ICG* *xp*_ASAP7*
 
 TOP_RTL := $(sort $(wildcard rtl/*.v))
 TOP_LEFS := $(SYNTH_LEFS) $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_TILE_LEF)
@@ -101,7 +101,7 @@ $(TOP_BUILD)/$(TOP)_cts.txt: $(TOP_RESULTS)/4_cts.odb flow/top/report_stage.tcl 
 # Global routing with repair, detailed routing with antenna repair, and
 # filler cells.
 $(TOP_RESULTS)/5_3_fillcell.odb: private THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/top/global_route_pre.tcl
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/top/global_route_pre.tcl tools/top_route_hold.tcl
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-route,$(TOP_BUILD)/route.log)
 
 # Hold repair on the routed top with extracted wires. The result takes the
