@@ -29,3 +29,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 011,2026-12-20,50a7db7+,top,final,85.5,0.0,4.0,,,29487,4323.9,16.3,later hold repairs pad only ends under the margin; 8615 hold cells; IR 0.73% VDD 0.87% VSS; flat clock 616 ps at SS
 011,2026-12-20,50a7db7+,top,final,81.2,0.0,4.2,0,0,29193,4289.4,16.1,M7 straps back to 10.8 um; 8451 hold cells; IR 1.04% VDD 1.20% VSS; flat clock 599 ps and skew 89 ps at SS
 011,2026-12-20,50a7db7+,top,signoff,71.7,0.0,0.3,0,0,29193,4289.4,16.1,whole run PASS with --record; drc 0 beyond stock on 267 windows; IR 1.04% VDD 1.20% VSS; hold at FF 0.3 ps
+012,2026-12-20,3b4519d,tile,signoff,11.2,0.0,5.3,0,0,20958,3335.5,57.9,tile rebuilt with supply pins joined after placement; whole run PASS, record within 2%
