@@ -65,8 +65,9 @@ that covers it. Bench runs are named by their plusargs.
      - serious as first read
      - Port delays count from the mean clock arrival at the port registers,
        which sit at their pins.
-     - Constraints use the mean arrival; top timing at SS and FF after the
-       clock tree (not yet run).
+     - Constraints use the mean arrival; the top's sign-off run 011 passes
+       setup at SS and hold at FF on the port paths, with port registers
+       within 21 ps of the mean.
    * - R6
      - With M7 the only vertical layer over the tiles, a trunk to the array
        centre and on to leaves on the tiles' south edges gives 465 to 760 ps
@@ -75,15 +76,16 @@ that covers it. Bench runs are named by their plusargs.
      - The trunk runs straight to the centre of the tile clock pins on M6 and
        M7 at double width and spacing; 200 ps inside the tile, 400 ps in the
        top.
-     - Flat latency and skew report after the top's clock tree (not yet run).
+     - Flat clock report of run 011: 599 ps insertion and 89 ps skew at SS.
    * - R7
      - A feedthrough with BUFx4 at both pins takes about 105 ps at SS, so the
        fourth tile's T0 input arrives at about 488 ps.
      - moderate
      - 95 ps per feedthrough with BUFx8 or stronger at the pins, and T0
        arrival by 500 ps.
-     - The tile's feedthrough constraints; flat report into tile column 3
-       and tile row 3 (not yet run).
+     - The tile's feedthrough constraints; the flat stall report of run 011
+       gives 67 ps a feedthrough, but the control bundle reaches tile (3, 3)
+       at 547 ps, over the 500 ps budget (open).
    * - R8
      - A 4:1 result select at the pins gathers each bit from four capture
        rows over 276 um, about 512 vertical nets across an 11 um strip with
@@ -91,7 +93,8 @@ that covers it. Bench runs are named by their plusargs.
      - moderate
      - Two 2:1 stages, beside each pair of tile rows and at mid-height, with
        the result pins at the middle of the east edge.
-     - Global-route congestion map of the east strip (not yet run).
+     - Global route of the top (run 006): no overflow, at most 427 nets
+       across the east strip, 39% of its tracks.
    * - R9
      - The largest product is below 2^62 and a sum of 2048 stays below 2^73,
        and every nonzero result is at least 2^-86. Overflow and flush logic
@@ -120,7 +123,9 @@ that covers it. Bench runs are named by their plusargs.
      - ``res_credit`` enters at the north end of the east edge and its port
        register is placed along the north strip towards the sequencer,
        within its input window. The counter stays in the sequencer.
-     - Placed and routed top timing of the credit path (not yet run).
+     - Placement run 005 and the flat stall report of run 011: the credit
+       port register sits in the sequencer's region, +102.6 ps into it and
+       +148.8 ps onwards at SS.
    * - R12
      - A commit waits behind an open transfer. Software then stages the
        next set, and when the transfer closes the waiting commit copies the
