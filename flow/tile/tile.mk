@@ -128,7 +128,11 @@ tile-check: $(TILE_BUILD)/$(TILE)_placed.def
 tile-early: $(TILE_BUILD)/$(TILE)_placed.def
 	signoff run signoff/$(TILE).toml --early $< --out $(TILE_BUILD)/signoff_early -j $(THREADS)
 
-tile-image: doc/images/$(TILE)_placed.png
+tile-image: doc/images/$(TILE)_placed.png doc/images/$(TILE)_routed.png
+
+doc/images/$(TILE)_routed.png: $(TILE_BUILD)/$(TILE)_final.def flow/tile/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TILE_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=640 IMAGE_FILE=$@ \
+		openroad -no_init -no_splash -exit flow/tile/image.tcl > $(TILE_BUILD)/image_routed.log 2>&1
 
 doc/images/$(TILE)_placed.png: $(TILE_BUILD)/$(TILE)_placed.def flow/tile/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TILE_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=640 IMAGE_FILE=$@ \
