@@ -21,10 +21,9 @@ which the platform's fill uses as well.
 The counts of run 010 came from the deck's report of each window. That
 report also covers the 0.6 um margin round the window, where a shape can
 lose a partner that lies just outside, and sign-off counts only the markers
-that touch the window itself. All 279 V0.AUX.1-2 markers of this run's
-reports, for one, lie on a single row boundary (y = 155.25 um) in the
-margin of one window. A clip of 13 um by 8 um round them, through the same
-deck, shows none, and clips of 8 um round the M4.W.5, V1.M2.EN.2 and M2.A.1
+that touch the window itself. The 164 V0.AUX.1-2 markers of one window,
+for one, lie on a single row boundary (y = 155.25 um). A clip of 13 um by
+8 um round them, through the same deck, shows none, and clips of 8 um round the M4.W.5, V1.M2.EN.2 and M2.A.1
 places show markers only on the clip's own edge.
 
 .. list-table::
@@ -129,8 +128,8 @@ looked at three ways to give it without touching a budget:
   from the mean at every corner (5% of the period), and they already lie up
   to 25 ps early at SS. Moving them all to about 35 ps early at SS is some
   20 ps at FF, about 1.5 BUFx2 a register, so some 1,500 cells. It needs a
-  branch of the tree of their own, which the leaves do not give today,
-  since port registers share leaves with their neighbours.
+  branch of the tree for the port registers alone, which the tree does not
+  have today.
 - A slower input buffer. BUFx2 is already the slowest buffer left. An RVT
   BUFx2 would give about a fifth more delay a cell, but layout keeps RVT
   for the ports' driving cell alone.
@@ -185,7 +184,7 @@ the final grid keeps M7 at 10.8 um. The drops were judged with
 Flat clock and timing
 ---------------------
 
-Each layout reads the same tree, but the clock gates of the A slice beside
+Every layout has the same tree, but the clock gates of the A slice beside
 tile row 0 (``g_west[0]``, farthest from the clock pin) come out of the
 tree builder at 545 to 562 ps at SS, and every other branch, the tiles
 included, is padded up to the latest. With M7 at 5.4 um that branch was at
@@ -227,8 +226,8 @@ leaves ``g_west[3].u_control_launch.launch_control[2]`` through six levels
 of BUFx2 slew buffers with 25 to 47 loads each before the first tile, and
 reaches tile (3, 3) at 547 ps against the 500 ps of the specification. The
 constraints do not hold that budget (run 005), so setup still passes there
-with 140 ps to spare, and sign-off's timing passes. The earlier layouts of
-this run have the same tree. Stronger drivers at the launch registers of
+with 140 ps to spare, and sign-off's timing passes. The layout with M7 at
+5.4 um has the same chain of buffers. Stronger drivers at the launch registers of
 the control bundle, or the budget as a constraint, would mend it.
 
 Whole sign-off run
