@@ -1,5 +1,3 @@
-# Four-state simulation. tools/README.rst says which tool runs which step.
-
 # $(call four_state_sim,file list,top,log)
 # Every register starts at X. The bench ends with an error on a failed check,
 # which the simulator turns into exit 1.

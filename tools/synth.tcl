@@ -1,5 +1,3 @@
-# gatesyn script; tools/flow.mk sets the SYNTH_* variables
-
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 file mkdir $out
