@@ -1,4 +1,4 @@
-// Two-flop synchronizer for one bit entering the clk domain.
+// Two-flop synchronizer for one bit entering a clock domain.
 module mxu_sync (
     input  wire clk,
     input  wire d,
