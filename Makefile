@@ -1,6 +1,3 @@
-# Mugwort-MXU. `make` builds the hand-off views, `make ci` is the test command
-# and `make signoff` rebuilds every level from a clean checkout and signs it off.
-
 THREADS ?= 8
 PYTHON ?= python3
 

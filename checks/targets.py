@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Targets that the sign-off command does not measure: the SLVT share of each
-level's routed layout and the split of the static IR drop between levels."""
 
 import argparse
 import json

@@ -9,8 +9,8 @@ outcome of colliding requests are in *Mugwort-MXU interface*.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``:
+``make handoff`` gathers every view into ``build/handoff/``. It has not yet
+been run end to end from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +73,6 @@ Test
 Scan shift runs at 100 MHz on both clocks with ``scan_en`` at 1. There are 21
 chains (``scan_in[c]`` to ``scan_out[c]``): 0 to 15 through the four tiles of
 tile column ``c div 4``, 16 to 19 through the top's core registers and 20
-through the ring registers. Every chain inverts an odd or even number of
-times as given in the scan report, because ASAP7 scan flops have only an
-inverted output.
+through the ring registers. ASAP7 scan flops have only an inverted output, and
+every chain as stitched has an even number of inversions, so each one shifts
+its data out uninverted.

@@ -1,6 +1,5 @@
-# Abstract views of the tile for the top, one corner a session. The SDC is
-# read without driving cells, which the model would count into every arc.
-# With a routed layout the clock is propagated through the built tree.
+# The SDC is read without driving cells, which the model would count into
+# every arc. With a routed layout the clock is propagated through the tree.
 
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
