@@ -20,3 +20,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"            # the 78.515 um square outline at 58% utilization, fixed at RTL freeze
+max = 6165

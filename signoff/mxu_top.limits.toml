@@ -62,3 +62,7 @@ min = 20
 figure = "stalled_run_identical"   # result CRC of the stalled run equals the workload run's
 value = "bench_max_result_crc - bench_min_result_crc"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"            # the 361.72 um by 350.72 um outline, fixed at RTL freeze
+max = 126863
