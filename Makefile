@@ -20,22 +20,43 @@ check-model:
 # FUNCTION
 # The bench runs on the RTL under the sign-off command, each level with its
 # own output folder; mutants and coverage follow the passing bench.
-function:
+.PHONY: function-top function-tile
+function: function-top function-tile
+
+function-top:
 	signoff run signoff/mxu_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/top-function
+
+function-tile:
 	signoff run signoff/mxu_tile.toml --only lock,design,bench,mutants -j 4 --out build/signoff/tile-function
 
 # EARLY CHECKS
 # Constraints and taps of the placed tile, and the top's constraints on its
 # synthesized netlist.
-early: tile-place tile-abstract top-synth
-	signoff run signoff/mxu_tile.toml --early build/mxu_tile/mxu_tile_placed.def --out build/signoff/tile-early
-	signoff run signoff/mxu_top.toml -D tile_views=build/mxu_tile/views --early build/mxu_top/synth/mxu_top.v --out build/signoff/top-early
+.PHONY: early-tile early-top
+early: early-tile early-top
+
+early-tile: tile-place
+	signoff run signoff/mxu_tile.toml --early build/mxu_tile/mxu_tile_placed.def -j $(THREADS) --out build/signoff/tile-early
+
+early-top: tile-abstract top-synth
+	signoff run signoff/mxu_top.toml -D tile_views=build/mxu_tile/views --early build/mxu_top/synth/mxu_top.v \
+		-j $(THREADS) --out build/signoff/top-early
 
 # CONTINUOUS INTEGRATION
-# The top is placed and checked on the placed tile's views, so that CI
-# needs no routed tile.
-ci: check-model function tile-place tile-stage-check tile-check tile-equiv-placed
-	$(MAKE) TOP_TILE_VIEWS=build/mxu_tile/views early top-check
+# The top's function run, the longest step, takes one lane of four threads,
+# and the rest runs in order in a second lane of four. That lane is a serial
+# make because the stock flow's stages must not overlap. The top is placed
+# and checked on the placed tile's views, so that CI needs no routed tile.
+CI_THREADS := 4
+
+.PHONY: ci-lane
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target function-top ci-lane
+
+ci-lane:
+	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) \
+		TOP_TILE_VIEWS=build/mxu_tile/views check-model function-tile tile-place tile-stage-check tile-check \
+		tile-equiv-placed early top-check
 
 # SIGN-OFF
 # Every level from its sources to GDS, the whole sign-off run of the tile and
