@@ -57,6 +57,23 @@ set_input_delay {*}$core -min 0 [get_ports res_credit]
 set_output_delay {*}$core -max $budget(result_out) [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_data[*]}]
 
+# LAUNCH TO THE FIRST TILES
+# Every T0 input must arrive by 500 ps after the launching edge, and the
+# fourth tile of a row or column is reached through three feedthroughs of
+# 95 ps, which leaves 215 ps from a launch register to the first tile's pin.
+# The clock paths are left out, as in the tile's own feedthrough bound. The
+# timer adds the tile model's setup time at the pin to this bound.
+if {$mode eq "func"} {
+    set launch_to_tile 215
+    set_max_delay $launch_to_tile -ignore_clock_latency \
+        -from [get_cells {g_west[*].u_control_launch.launch_*}] \
+        -to [get_pins {u_tile_r*_c0/ctl_in[*] u_tile_r*_c0/rst_in}]
+    set_max_delay $launch_to_tile -ignore_clock_latency \
+        -from [get_cells {g_west[*].u_a_slice.launch_data*}] -to [get_pins {u_tile_r*_c0/a_in[*]}]
+    set_max_delay $launch_to_tile -ignore_clock_latency \
+        -from [get_cells {g_north[*].u_b_slice.launch_data*}] -to [get_pins {u_tile_r0_c*/b_in[*]}]
+}
+
 # RING
 # ring_node_id is strapped on the board and never changes while the ring
 # runs. It is timed as an ordinary ring input, which bounds it without an

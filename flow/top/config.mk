@@ -74,7 +74,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 export SETUP_SLACK_MARGIN = 0
 
 # Hold is repaired after the tree, after global routing and on the routed

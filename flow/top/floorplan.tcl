@@ -57,17 +57,20 @@ for {set row 0} {$row < 3} {incr row} {
 # Left alone, the placer puts the sequencer at the centre of its loads, in
 # the channels amid the array, and pulls the configuration receiver south
 # to the ring node. The region holds both in the northwest corner and 30 um
-# down the west strip and along the north strip, so that the control bundle
-# and the pops leave from the corner, and the synchronized request meets the
-# apply decision at once. The ring side of the request has a whole core
-# period to come from the south strip. Core reset branches 0 to 3 feed the
-# sequencer, the receiver and both ingress controls, and gate the advance
-# in the same cycle, so their registers go into the region too.
+# along the north strip, so that the control bundle and the pops leave from
+# the corner, and the synchronized request meets the apply decision at
+# once. The ring side of the request has a whole core period to come from
+# the south strip. Core reset branches 0 to 3 feed the sequencer, the
+# receiver and both ingress controls, and gate the advance in the same
+# cycle, so their registers go into the region too. The legalizer keeps
+# other cells out of a region, and an arm down the west strip as well
+# pushed 200 of the A registers of tile row 0 round the corner into the
+# north strip, whose clock gates' trees then set the latest clock branch
+# of the top.
 set reach 30.0
 set region [odb::dbRegion_create $block sequencer]
 foreach box [list \
     [list $core_left $array_top $array_left $core_top] \
-    [list $core_left [expr {$array_top - $reach}] $array_left $array_top] \
     [list $array_left $array_top [expr {$array_left + $reach}] $core_top]] {
     lassign $box x0 y0 x1 y1
     odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
@@ -77,6 +80,54 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^u_(sequencer|a_control|b_control|config_receiver)\.} $name] || [regexp {^u_core_reset\.reset\\?\[[0-3]\\?\]} $name]} {
         $group addInst $inst
+    }
+}
+
+proc add_box {region x0 y0 x1 y1} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+proc add_members {group pattern} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    return $count
+}
+
+# CONTROL LAUNCH REGIONS
+# Each row's control launch registers feed only the first tile's ctl_in and
+# rst_in pins, but their inputs come from the sequencer in the northwest
+# corner, and the placer left them up to 250 um north of their tile. They
+# are held in the west strip level with those pins. The legalizer keeps
+# every other cell out of a region, so the boxes are only as tall as the
+# pins' span and a row above and below it.
+set pin_low 1e9
+set pin_high -1e9
+foreach term [$tile_at(0,0) getITerms] {
+    set pin [[$term getMTerm] getName]
+    if {[string match ctl_in* $pin] || $pin eq "rst_in"} {
+        set box [$term getBBox]
+        set pin_low [expr {min($pin_low, [$box yMin] / double($dbu))}]
+        set pin_high [expr {max($pin_high, [$box yMax] / double($dbu))}]
+    }
+}
+set pin_offset [expr {($pin_low + $pin_high) / 2 - [[$tile_at(0,0) getBBox] yMin] / double($dbu)}]
+set launch_height [expr {$pin_high - $pin_low + 2 * 0.27}]
+for {set row 0} {$row < 4} {incr row} {
+    set y0 [expr {[[$tile_at($row,0) getBBox] yMin] / double($dbu) + $pin_offset - $launch_height / 2}]
+    set y1 [expr {$y0 + $launch_height}]
+    set region [odb::dbRegion_create $block launch_$row]
+    add_box $region $core_left $y0 $array_left $y1
+    set group [odb::dbGroup_create $region launch_$row]
+    set count [add_members $group "^g_west\\\\?\\\[$row\\\\?\\\]\\.u_control_launch\\."]
+    puts [format "Control launch row %d: %d registers in y %.1f to %.1f um" $row $count $y0 $y1]
+    if {$count != 23} {
+        error "expected 23 control launch registers in row $row, found $count"
     }
 }
 

@@ -72,7 +72,7 @@ $(TOP_BUILD)/$(TOP)_floorplan.def: $(TOP_RESULTS)/2_floorplan.odb flow/top/repor
 
 # PLACEMENT
 $(TOP_RESULTS)/3_place.odb: private THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/scan_stitch.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/global_place_post.tcl flow/top/scan_stitch.tcl
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-place,$(TOP_BUILD)/place.log)
 
 $(TOP_BUILD)/$(TOP)_placed.def: private THREADS = $(TOP_THREADS)
