@@ -1,7 +1,7 @@
 # CLOCK TRUNK AND H-TREE
 # The tiles' clock pins get a tree of our own, placed here by query of the
-# pins. The top's registers hang on four strip branches, one for each strip,
-# whose trees the tree builder makes from the branch roots placed here.
+# pins. The top's registers hang on band branches in each strip, whose
+# trees the tree builder makes from the band buffers placed here.
 # cts_post.tcl then balances the branches against the tiles' registers.
 global top_clock
 
@@ -155,12 +155,16 @@ foreach {side first} {south 0 north 2} {
 
 # STRIP BRANCHES
 # A hub at the channel crossing nearest the die centre feeds one root in
-# each strip, all about the same distance away. Each strip root feeds the
-# clock gates of its strip and one buffer for the strip's ungated
-# registers, and every one of these starts a branch that cts_post.tcl
-# balances. The placer leaves a clock gate beside its enable logic, up to
-# 300 um from its registers, so each gate moves to the middle of its
-# registers first.
+# each strip, all about the same distance away. A root drives, by wires of
+# our own, one buffer for each band of its strip (a tile row in the west
+# and east strips, a tile column in the north and south strips) for the
+# band's clock gates, and one for its registers. One root net spanning the
+# whole strip, left to the tree builder, clocked the gates of tile row 0
+# 50 ps after the others, and every branch was padded to them. The input
+# port registers of a band get a buffer of their own, so that cts_post.tcl
+# can clock them ahead of the others. The placer leaves a clock gate beside
+# its enable logic, up to 300 um from its registers, so each gate moves to
+# the middle of its registers first.
 set core [$block getCoreArea]
 set core_left [micron [$core xMin]]
 set core_right [micron [$core xMax]]
@@ -187,13 +191,37 @@ proc nearest_root {roots x y} {
     return $nearest
 }
 
+# Band 0 is the south row or the west column of tiles.
+proc band {strip x y} {
+    global top_clock
+    if {$strip in {west east}} {
+        set values $top_clock(rows)
+        set value $y
+    } else {
+        set values $top_clock(columns)
+        set value $x
+    }
+    set nearest 0
+    for {set index 1} {$index < [llength $values]} {incr index} {
+        if {abs($value - [lindex $values $index]) < abs($value - [lindex $values $nearest])} {
+            set nearest $index
+        }
+    }
+    return $nearest
+}
+
 proc middle {places} {
     list [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}] \
         [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
 }
 
-set registers [dict create]
-set gates [dict create]
+proc input_port_register {name} {
+    regexp {\.port_(data|valid)|^u_sequencer\.credit_port} $name
+}
+
+set top_clock(rows) $rows
+set top_clock(columns) $columns
+set groups [dict create]
 set top_clock(gates) {}
 set leaf_nets {}
 foreach term $sinks {
@@ -208,41 +236,51 @@ foreach term $sinks {
         }
         lassign [middle $places] x y
         place_on_row $inst $x $y
-        dict lappend gates [nearest_root $roots $x $y] $term
+        set strip [nearest_root $roots $x $y]
+        dict lappend groups [list $strip gates [band $strip $x $y]] $term
         lappend top_clock(gates) [$inst getName]
         lappend leaf_nets [$gated_net getName]
         continue
     }
     lassign [term_center $term] x y
-    dict lappend registers [nearest_root $roots $x $y] $term
+    set strip [nearest_root $roots $x $y]
+    set kind [expr {[input_port_register [$inst getName]] ? "ports" : "registers"}]
+    dict lappend groups [list $strip $kind [band $strip $x $y]] $term
 }
 
 set top_clock(strips) {}
-set strip_nets {}
+set top_clock(port_strips) {}
 dict for {strip place} $roots {
-    set net [add_net clock_strip_$strip]
+    set root_net [add_net clock_strip_$strip]
     lassign $place x y
-    add_buffer clock_strip_$strip $trunk_cell $x $y $hub_net $net
-    lappend strip_nets [$net getName]
-    if {[dict exists $gates $strip]} {
-        foreach term [dict get $gates $strip] {
+    add_buffer clock_strip_$strip $trunk_cell $x $y $hub_net $root_net
+    lappend tree_nets $root_net
+    foreach key [lsort [dict keys $groups [list $strip *]]] {
+        lassign $key - kind band
+        set terms [dict get $groups $key]
+        lassign [middle [lmap term $terms {term_center $term}]] x y
+        if {$kind eq "gates"} {
+            set net [add_net clock_gates_${strip}_$band]
+            add_buffer clock_gates_${strip}_$band $branch_cell $x $y $root_net $net
+            lappend tree_nets $net
+            puts "Clock strip $strip band $band: [llength $terms] clock gates"
+        } else {
+            set label [expr {$kind eq "ports" ? "${strip}_ports_$band" : "${strip}_$band"}]
+            set net [add_net clock_registers_$label]
+            add_buffer clock_registers_$label $branch_cell $x $y $root_net $net
+            lappend leaf_nets [$net getName]
+            lappend top_clock(strips) $label
+            if {$kind eq "ports"} {
+                lappend top_clock(port_strips) $label
+            }
+            puts "Clock strip $strip band $band: [llength $terms] [expr {$kind eq "ports" ? "input port registers" : "registers"}]"
+        }
+        foreach term $terms {
             $term connect $net
         }
     }
-    if {[dict exists $registers $strip]} {
-        set terms [dict get $registers $strip]
-        set register_net [add_net clock_registers_$strip]
-        lassign [middle [lmap term $terms {term_center $term}]] x y
-        add_buffer clock_registers_$strip $branch_cell $x $y $net $register_net
-        foreach term $terms {
-            $term connect $register_net
-        }
-        lappend leaf_nets [$register_net getName]
-        lappend top_clock(strips) $strip
-        puts "Clock strip $strip: [llength $terms] registers"
-    }
 }
-lappend leaf_nets {*}$strip_nets [[[$block findBTerm ring_clk] getNet] getName]
+lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
 
 # RULES AND LEGAL PLACES
 # The trunk and H-tree go on M6 and M7 at double width and spacing.

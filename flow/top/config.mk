@@ -78,18 +78,20 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 export SETUP_SLACK_MARGIN = 0
 
 # Hold is repaired after the tree, after global routing and on the routed
-# top, and each step pads again every end within the margin. At 10 ps that
-# took 3,000 more delay cells than at 4 ps, and the top over its ceiling of
-# cells. Sign-off's hold at FF came within 1 ps of the flow's.
-export HOLD_SLACK_MARGIN = 4
+# top. The flow loads both corners, so the port budgets take one reference
+# register for both, which sits up to 8 ps later at FF than the one that
+# sign-off picks for FF alone. The margin covers that on the input ports
+# and leaves 4 ps besides.
+export HOLD_SLACK_MARGIN = 12
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 
 # CLOCK TREE
 # clock_trunk.tcl builds the trunk, the H-tree to the tile clock pins and
-# the roots of the strip branches, and hands the leaf nets to the tree
-# builder. cts_post.tcl delays each branch to the latest one, stitches the
+# a branch for each band of each strip, and hands the leaf nets to the tree
+# builder. cts_post.tcl delays each branch to the latest one, and the
+# input port registers to TOP_PORT_CLOCK_LEAD before it, stitches the
 # core scan chains again by clock leaf (scan_order.tcl), reads the
 # constraints again against the built tree, and only then repairs timing.
 # The flow has unset SDC_FILE by then, so the path goes under a name of
@@ -103,6 +105,7 @@ export TOP_TILE_SLOW_VIEW = $(abspath $(TOP_TILE_VIEWS)/mxu_tile_ss.lib)
 export TOP_TILE_FAST_VIEW = $(abspath $(TOP_TILE_VIEWS)/mxu_tile_ff.lib)
 export TOP_CTS_MAX_SKEW = 30
 export TOP_CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
+export TOP_PORT_CLOCK_LEAD = 20
 
 # ROUTING
 # Repair after global routing keeps 10% of slew and load in hand for the

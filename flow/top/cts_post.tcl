@@ -110,26 +110,57 @@ proc latest {members} {
     tcl::mathfunc::max {*}[lmap member $members {lindex $top_clock(latency,$member) 0}]
 }
 
+# Each root of a branch gets a pad of its own beside it. A pad that would
+# leave the branch further past the target than it was short of it is
+# taken out again. One pad for both tile spines, midway between them,
+# drove 170 um of wide wire and added 60 ps at a step.
+proc root_pin {root} {
+    [[ord::get_db_block] findInst [lindex $root 0]] findITerm [lindex $root 1]
+}
+
 proc pad_before {label roots members target} {
     global top_clock
     set block [ord::get_db_block]
-    set box [[$block findInst [lindex $roots 0 0]] getBBox]
-    set x [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}]
-    set y [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]
-    set loads [lmap root $roots {sta::db_to_sta_pin [[$block findInst [lindex $root 0]] findITerm [lindex $root 1]]}]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set step 0
     set pad 20.0
     while {$target - [latest $members] > $pad / 2 && $step < 32} {
-        set name clock_pad_[regsub -all {[^A-Za-z0-9]+} $label _]_$step
-        insert_buffer -buffer_cell $::env(TOP_CLOCK_PAD_CELL) -load_pins $loads \
-            -location [list $x $y] -buffer_name $name -net_name ${name}_net
-        set loads [lmap root $roots {sta::db_to_sta_pin [[$block findInst [lindex $root 0]] findITerm [lindex $root 1]]}]
+        set index 0
+        foreach root $roots {
+            set box [[$block findInst [lindex $root 0]] getBBox]
+            set name clock_pad_[regsub -all {[^A-Za-z0-9]+} $label _]_${step}_$index
+            insert_buffer -buffer_cell $::env(TOP_CLOCK_PAD_CELL) -load_pins [sta::db_to_sta_pin [root_pin $root]] \
+                -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+                -buffer_name $name -net_name ${name}_net
+            incr index
+        }
         estimate_parasitics -placement
         set before [latest $members]
         foreach member $members {
+            set previous($member) $top_clock(latency,$member)
             set top_clock(latency,$member) [branch_latency $member]
         }
         set pad [expr {[latest $members] - $before}]
+        if {[latest $members] - $target > $target - $before} {
+            foreach root $roots {
+                set inst [[[[root_pin $root] getNet] getFirstOutput] getInst]
+                set input [[$inst findITerm A] getNet]
+                set output [[$inst findITerm Y] getNet]
+                foreach term [$output getITerms] {
+                    if {[$term isInputSignal]} {
+                        $term disconnect
+                        $term connect $input
+                    }
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+            }
+            estimate_parasitics -placement
+            foreach member $members {
+                set top_clock(latency,$member) $previous($member)
+            }
+            break
+        }
         incr step
     }
     return $step
@@ -142,9 +173,17 @@ foreach branch $branches {
 }
 set target [latest $branches]
 
+# The input port registers are clocked ahead of the rest, which takes hold
+# padding off the port paths, whose minimum input delay is 0 ps from the
+# mean arrival. Sign-off keeps port registers within 5% of the period of
+# the mean, so the lead stays well inside that at SS, the widest corner.
 foreach branch $branches {
-    set count [pad_before $branch $roots($branch) [list $branch] $target]
-    puts [format "Clock branch %s: %d pad buffers, %.1f ps at SS, %.1f ps at FF against %.1f ps" $branch $count {*}$top_clock(latency,$branch) $target]
+    set branch_target $target
+    if {$branch in $top_clock(port_strips)} {
+        set branch_target [expr {$target - $::env(TOP_PORT_CLOCK_LEAD)}]
+    }
+    set count [pad_before $branch $roots($branch) [list $branch] $branch_target]
+    puts [format "Clock branch %s: %d pad buffers, %.1f ps at SS, %.1f ps at FF against %.1f ps" $branch $count {*}$top_clock(latency,$branch) $branch_target]
 }
 detailed_placement
 
@@ -165,8 +204,13 @@ source [file join [file dirname [info script]] scan_order.tcl]
 # PORT BUDGETS AFTER THE TREE
 # The constraints are read again with the tree built, so that port delays
 # count from the mean clock arrival at the registers, and timing is
-# repaired only then, for setup and hold at both corners.
+# repaired only then, for setup and hold at both corners. The port budgets
+# take as reference the register whose arrival is the mean when they are
+# read, so the wires are estimated first, as sign-off extracts them before
+# it reads the constraints. Read ahead of the wires, the reference sat
+# 14 ps early at FF, and hold repair padded every input port 14 ps too far.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 source $::env(TOP_SDC)
 
 estimate_parasitics -placement

@@ -9,10 +9,15 @@ foreach lib $::env(TOP_FAST_LIBS) {
 }
 read_db $::env(TOP_DB)
 set ::clock_tree_built 1
-read_sdc $::env(TOP_STAGE_SDC)
 source $::env(TOP_SET_RC)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(TOP_DONT_USE)
+
+# The wires are extracted before the constraints are read, as sign-off
+# does, so that the port budgets' reference register is the one whose
+# arrival is the mean on the routed top.
+extract_parasitics -ext_model_file $::env(TOP_RC_RULES)
+read_sdc $::env(TOP_STAGE_SDC)
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(TOP_RC_RULES)
 report_worst_slack -min
 report_worst_slack -max

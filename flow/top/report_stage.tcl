@@ -12,19 +12,28 @@ set built [info exists ::env(TOP_PROPAGATED)]
 if {$built} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(TOP_STAGE_SDC)
+
+# The port budgets' reference register is picked from the arrivals when the
+# constraints are read, so the wires come first, and again after for the
+# loads that the constraints set.
+proc parasitics {} {
+    global routed
+    if {$routed} {
+        read_spef -corner slow $::env(TOP_SPEF)
+        read_spef -corner fast $::env(TOP_SPEF)
+    } else {
+        # Clock wires priced as in the tree step
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    }
+}
 source $::env(TOP_SET_RC)
+parasitics
+read_sdc $::env(TOP_STAGE_SDC)
 if {$built} {
     set_propagated_clock [all_clocks]
 }
-if {$routed} {
-    read_spef -corner slow $::env(TOP_SPEF)
-    read_spef -corner fast $::env(TOP_SPEF)
-} else {
-    # Clock wires priced as in the tree step
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-}
+parasitics
 
 if {[info exists ::env(TOP_DEF)]} {
     write_def $::env(TOP_DEF)
