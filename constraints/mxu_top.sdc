@@ -65,11 +65,17 @@ set_output_delay {*}$core -min 0 [get_ports {res_valid res_data[*]}]
 # timer adds the tile model's setup time at the pin to this bound.
 if {$mode eq "func"} {
     set launch_to_tile 215
+
+    # Control bundle and tile reset, row launch registers to column 0
     set_max_delay $launch_to_tile -ignore_clock_latency \
         -from [get_cells {g_west[*].u_control_launch.launch_*}] \
         -to [get_pins {u_tile_r*_c0/ctl_in[*] u_tile_r*_c0/rst_in}]
+
+    # A rows, west launch registers to column 0
     set_max_delay $launch_to_tile -ignore_clock_latency \
         -from [get_cells {g_west[*].u_a_slice.launch_data*}] -to [get_pins {u_tile_r*_c0/a_in[*]}]
+
+    # B columns, north launch registers to row 0
     set_max_delay $launch_to_tile -ignore_clock_latency \
         -from [get_cells {g_north[*].u_b_slice.launch_data*}] -to [get_pins {u_tile_r0_c*/b_in[*]}]
 }
