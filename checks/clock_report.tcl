@@ -27,9 +27,11 @@ proc tile_entry {tile} {
 
 set rows {}
 set all_late {}
+set all_early {}
 dict for {level times} $arrivals {
     set late [lmap {early late} $times {set late}]
     set all_late [concat $all_late $late]
+    set all_early [concat $all_early [lmap {early late} $times {set early}]]
     set low [tcl::mathfunc::min {*}$late]
     set high [tcl::mathfunc::max {*}$late]
     set entry ""
@@ -40,6 +42,10 @@ dict for {level times} $arrivals {
 }
 set insertion [tcl::mathfunc::max {*}$all_late]
 set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_late]}]
+
+# For information only: the latest late arrival less the earliest early
+# one, which mixes the 5% late and early derates into the spread.
+set skew_mixed [expr {$insertion - [tcl::mathfunc::min {*}$all_early]}]
 
 with_output_to_variable related {report_clock_skew -clock clk -digits 1}
 
@@ -62,6 +68,7 @@ foreach row [lsort -index 0 $rows] {
 puts $report ""
 puts $report "insertion_ps [format %.1f $insertion]"
 puts $report "skew_ps [format %.1f $skew]"
+puts $report "skew_mixed_derates_ps [format %.1f $skew_mixed] (for information)"
 puts $report ""
 puts $report [string trim $related]
 close $report
