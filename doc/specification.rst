@@ -415,7 +415,11 @@ reversed: a tile's drain register, three feedthroughs, then the east capture.
 
 Clock. Insertion delay at most 600 ps and skew at most 100 ps over every
 register of both levels, measured flat: 200 ps inside the tile, from its clock
-pin to its registers, and 400 ps in the top.
+pin to its registers, and 400 ps in the top. Insertion is the latest late
+arrival at a register's clock pin at SS, and skew the spread of the late
+arrivals at that one corner. Taking the earliest arrival with the early
+derate instead adds about 55 ps to the spread (133 ps against 78 ps on the
+layouts of commit 6a612dd). That figure is reported for information only.
 
 IR drop. Static drop is at most 3% of each rail, shared as 1% inside the tile
 and 2% in the top, because the two levels' drops add.

@@ -30,3 +30,13 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 011,2026-12-20,50a7db7+,top,final,81.2,0.0,4.2,0,0,29193,4289.4,16.1,M7 straps back to 10.8 um; 8451 hold cells; IR 1.04% VDD 1.20% VSS; flat clock 599 ps and skew 89 ps at SS
 011,2026-12-20,50a7db7+,top,signoff,71.7,0.0,0.3,0,0,29193,4289.4,16.1,whole run PASS with --record; drc 0 beyond stock on 267 windows; IR 1.04% VDD 1.20% VSS; hold at FF 0.3 ps
 012,2026-12-20,3b4519d,tile,signoff,11.2,0.0,5.3,0,0,20958,3335.5,57.9,tile rebuilt with supply pins joined after placement; whole run PASS, record within 2%
+013,2026-12-20,23390b6+,top,cts,43.8,0.0,-4.9,,,25218,3928.2,14.8,launch regions 16 um tall and band branches; gates of tile row 0 still latest at 557.6 ps before balance with 200 A registers of row 0 in the north strip
+013,2026-12-20,23390b6+,top,cts,-2633.2,-3886970.4,-779.2,,,84495,9338.3,35.1,each A slice in a region of its own: the legalizer pushed clock and repair cells out of the west strip; dropped
+013,2026-12-20,23390b6+,top,cts,53.7,0.0,-20.6,,,24930,3905.0,14.7,launch regions 3.7 um tall and no west arm of the sequencer region; launch gates of rows 2 and 3 latest at 535.7 ps with four stray registers at y = 285 um
+014,2026-12-20,23390b6+,top,cts,29.5,0.0,-4.5,,,22756,3697.1,13.9,stray gated registers pulled home; latest branch 457.3 ps; one pad for both tile spines overshot to 496.2 ps
+014,2026-12-20,23390b6+,top,cts,94.3,0.0,-26.9,,,22407,3676.5,13.8,a pad past the target is taken out; tiles left at 432.2 ps
+015,2026-12-20,23390b6+,top,final,112.7,0.0,-4.4,0,,27190,4132.2,15.5,hold margin 4; port budgets read before the wires; input ports fail hold in the routed repair
+015,2026-12-20,23390b6+,top,final,76.9,0.0,2.5,0,,26260,4070.4,15.3,port budgets read after the wires; a pad beside each tile spine (461.2 ps)
+015,2026-12-20,23390b6+,top,signoff,65.2,0.0,-4.2,,,26260,4070.4,15.3,--only slack and electrical: 56 input ports miss hold at FF; the flow's one reference register for both corners sits up to 8 ps later at FF
+015,2026-12-20,23390b6+,top,final,124.2,0.0,11.3,0,,27436,4187.2,15.7,hold margin 12 ps; 7448 hold cells of which 3696 before input port registers; flat insertion 517.1 ps and skew 78.0 ps at SS; latest T0 input 355.4 ps
+015,2026-12-20,6a612dd,top,signoff,125.3,0.0,7.9,,,27436,4187.2,15.7,--only slack and electrical: both pass
