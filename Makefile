@@ -8,6 +8,7 @@ include flow/tile/tile.mk
 include flow/top/top.mk
 include checks/checks.mk
 include checks/scan.mk
+include flow/handoff/handoff.mk
 
 .PHONY: all ci check-model function early signoff targets handoff clean
 
@@ -73,24 +74,11 @@ targets:
 		--level mxu_top build/mxu_top/mxu_top_final.def build/signoff/mxu_top/report.json
 
 # HAND-OFF
-# The signed-off views of both levels, gathered for chip integration.
-HANDOFF := build/handoff
-TOP_SIGNOFF_OUT := build/signoff/mxu_top
-
+# The signed-off views of both levels for chip integration, their plain
+# constraints, scan chain lists, a plain timing session against the sign-off
+# run, and the manifest (flow/handoff/handoff.mk).
 handoff: tile-handoff top-final
-	mkdir -p $(HANDOFF)
-	cp build/mxu_tile/views_final/mxu_tile.lef build/mxu_tile/views_final/mxu_tile_*.lib \
-		build/mxu_tile/views_final/mxu_tile_*.spef build/mxu_tile/views_final/mxu_tile.v \
-		build/mxu_tile/views_final/mxu_tile.sdc build/mxu_tile/mxu_tile.gds $(HANDOFF)/
-	cp build/mxu_top/mxu_top.gds $(HANDOFF)/
-	cp constraints/mxu_top.sdc $(HANDOFF)/
-	$(call pnr_script,flow/write_abstract.tcl,$(HANDOFF)/mxu_top_lef.log,\
-		ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/mxu_top.lef)
-	cp $(TOP_SIGNOFF_OUT)/layout/final.v $(HANDOFF)/mxu_top.v
-	for corner in SS TT FF; do \
-		cp $(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/mxu_top_$$corner.spef; \
-	done
-	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-check
 
 clean:
 	rm -rf build/*
