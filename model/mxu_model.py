@@ -535,10 +535,44 @@ def generate_cases(seed=2024):
     return writer.lines
 
 
-def write_cases(directory):
-    lines = generate_cases()
-    os.makedirs(directory, exist_ok=True)
-    path = os.path.join(directory, 'dot_cases.txt')
+# LEADING-ONE SWEEP
+
+def leading_one_terms(position):
+    """Products (chunk, sign, P, q) whose last sum has its leading one at position."""
+    if position < 27:
+        # A cancelling pair sets T_max, and a product of 225 lies 27 - position below it
+        distance = 27 - position
+        return [(1, 0, 196, 9), (1, 1, 196, 9), (1, 0, 225, 9 - distance)]
+    if position <= 30:
+        return [(1, 0, 225, 0)] * (1 << (position - 27))
+    # The first chunk leaves 2025, whose significand and eight more products of
+    # 225 at its own top exponent reach 2^31
+    return [(0, 0, 225, 1)] * 4 + [(0, 0, 225, 0)] + [(1, 0, 225, 3)] * 8
+
+
+def generate_leading_cases():
+    writer = CaseWriter(0)
+    table = encoding_table(E4M3, 0)
+    for position in range(32):
+        for negative in (0, 1):
+            a_elements = [0] * (2 * CHUNK)
+            b_elements = [0] * (2 * CHUNK)
+            used = [0, 0]
+            for chunk, sign, significand, q in leading_one_terms(position):
+                pair = find_pair(table, table, sign ^ negative, significand, q)
+                if pair is None:
+                    raise ValueError('no operands for %r' % ((sign, significand, q),))
+                index = CHUNK * chunk + used[chunk]
+                a_elements[index], b_elements[index] = pair
+                used[chunk] += 1
+            result, infos = writer.add(E4M3, E4M3, 0, 0, a_elements, b_elements)
+            if infos[-1]['p'] != position or result >> 31 != negative:
+                raise RuntimeError('leading one case %d gave p %r, result %08x'
+                                   % (position, infos[-1]['p'], result))
+    return writer.lines
+
+
+def write_case_file(path, lines):
     with open(path, 'w') as handle:
         handle.write(CASE_HEADER)
         handle.write(CASE_FIELDS)
@@ -547,10 +581,16 @@ def write_cases(directory):
     return path, len(lines)
 
 
+def write_cases(directory):
+    os.makedirs(directory, exist_ok=True)
+    return [write_case_file(os.path.join(directory, 'dot_cases.txt'), generate_cases()),
+            write_case_file(os.path.join(directory, 'normalize_cases.txt'), generate_leading_cases())]
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description='Mugwort-MXU reference model')
     parser.add_argument('--write-cases', action='store_true',
-                        help='regenerate tests/cases/dot_cases.txt')
+                        help='regenerate the case files in tests/cases')
     parser.add_argument('--cases-dir',
                         default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                              os.pardir, 'tests', 'cases'))
@@ -558,8 +598,8 @@ def main(argv=None):
     if not arguments.write_cases:
         parser.print_help()
         return 1
-    path, count = write_cases(os.path.normpath(arguments.cases_dir))
-    print('wrote %d cases to %s' % (count, path))
+    for path, count in write_cases(os.path.normpath(arguments.cases_dir)):
+        print('wrote %d cases to %s' % (count, path))
     return 0
 
 

@@ -1279,10 +1279,11 @@ module mxu_tb;
     bit [31:0] want;
     int k_len;
     int line_no;
+    mxu_cfg_t cfg;
   } case_t;
 
-  task automatic run_cases_file();
-    string path;
+  // Lines of a case file written by the reference model
+  task automatic read_case_file(string path, ref case_t cases [$]);
     int fd;
     string line;
     int line_no = 0;
@@ -1291,15 +1292,8 @@ module mxu_tb;
     int bias_a;
     int bias_b;
     int k8m1;
-    bit [511:0] a_vec;
-    bit [511:0] b_vec;
-    bit [31:0] want;
-    case_t groups [bit [11:0]][$];
-    int count = 0;
-    int model_diffs = 0;
+    case_t one;
 
-    if (!$value$plusargs("cases=%s", path))
-      path = "tests/cases/dot_cases.txt";
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("%s not found, no generated case checked", path));
@@ -1309,29 +1303,35 @@ module mxu_tb;
       line_no++;
       if (line.len() < 2 || line[0] == "#")
         continue;
-      if ($sscanf(line, "%h %h %h %h %h %h %h %h", fmt_a, fmt_b, bias_a, bias_b, k8m1, a_vec, b_vec, want) != 8) begin
-        fail($sformatf("cases file line %0d unreadable", line_no));
+      if ($sscanf(line, "%h %h %h %h %h %h %h %h", fmt_a, fmt_b, bias_a, bias_b, k8m1, one.a, one.b, one.want) != 8) begin
+        fail($sformatf("%s line %0d unreadable", path, line_no));
         continue;
       end
       if (k8m1 > 7) begin
-        fail($sformatf("cases file line %0d: K %0d exceeds the 64 elements of a line", line_no, (k8m1 + 1) * 8));
+        fail($sformatf("%s line %0d: K %0d exceeds the 64 elements of a line", path, line_no, (k8m1 + 1) * 8));
         continue;
       end
-      begin
-        case_t one;
-        mxu_cfg_t c = make_cfg(fmt_a[0], fmt_b[0], bias_a, bias_b, 8, 16'h0);
-        bit [11:0] key = c[11:0];
-        one.a = a_vec;
-        one.b = b_vec;
-        one.want = want;
-        one.k_len = (k8m1 + 1) * 8;
-        one.line_no = line_no;
-        groups[key].push_back(one);
-        count++;
-      end
+      one.k_len = (k8m1 + 1) * 8;
+      one.line_no = line_no;
+      one.cfg = make_cfg(fmt_a[0], fmt_b[0], bias_a, bias_b, one.k_len, 16'h0);
+      cases.push_back(one);
     end
     $fclose(fd);
-    note($sformatf("%0d generated cases in %0d format groups", count, groups.size()));
+  endtask
+
+  task automatic run_cases_file();
+    string path;
+    case_t all [$];
+    case_t sweep [$];
+    case_t groups [bit [11:0]][$];
+    int model_diffs = 0;
+
+    if (!$value$plusargs("cases=%s", path))
+      path = "tests/cases/dot_cases.txt";
+    read_case_file(path, all);
+    foreach (all[i])
+      groups[all[i].cfg[11:0]].push_back(all[i]);
+    note($sformatf("%0d generated cases in %0d format groups", all.size(), groups.size()));
 
     // Trailing zero chunks leave a sum unchanged, so each group runs at its
     // longest K, up to eight cases a block on rows 0 to 7 and columns 0 to 7.
@@ -1363,7 +1363,7 @@ module mxu_tb;
           case_t one = groups[key][first + i];
           if (blk.value_at(0, i, i) != one.want) begin
             model_diffs++;
-            fail($sformatf("cases file line %0d: file expects %08h, bench model gives %08h (%s)", one.line_no,
+            fail($sformatf("%s line %0d: file expects %08h, bench model gives %08h (%s)", path, one.line_no,
                            one.want, blk.value_at(0, i, i), cfg_text(c)));
           end else begin
             checks++;
@@ -1372,8 +1372,40 @@ module mxu_tb;
         wait_open(blk);
       end
     end
+
+    // LEADING-ONE SWEEP
+    // Each case fills a whole block, so that every lane of every tile
+    // normalizes a sum with its leading one on each bit of the magnitude.
+    read_case_file("tests/cases/normalize_cases.txt", sweep);
+    foreach (sweep[n]) begin
+      mxu_block blk = new(sweep[n].k_len);
+      mxu_cfg_t c = sweep[n].cfg;
+      for (int k = 0; k < sweep[n].k_len; k++) begin
+        for (int row = 0; row < 32; row++)
+          blk.set_a(row, k, sweep[n].a[8 * k +: 8]);
+        for (int col = 0; col < 8; col++)
+          blk.set_b(k, col, sweep[n].b[8 * k +: 8]);
+      end
+      if (c.klen != applied_cfg.klen || c[11:0] != applied_cfg[11:0]) begin
+        c.tag = new_tag();
+        apply_cfg(c);
+      end else begin
+        c = applied_cfg;
+      end
+      blk.add_cand(c, order_of(c));
+      enqueue(blk);
+      if (blk.value_at(0, 0, 0) != sweep[n].want) begin
+        model_diffs++;
+        fail($sformatf("normalize_cases.txt line %0d: file expects %08h, bench model gives %08h", sweep[n].line_no,
+                       sweep[n].want, blk.value_at(0, 0, 0)));
+      end else begin
+        checks++;
+      end
+    end
+
     wait_drained(20000);
-    note($sformatf("generated cases: %0d checked, %0d disagree with the bench model", count, model_diffs));
+    note($sformatf("generated cases: %0d checked, %0d disagree with the bench model", all.size() + sweep.size(),
+                   model_diffs));
   endtask
 
   task automatic test_core_reset();
