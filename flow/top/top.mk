@@ -35,6 +35,18 @@ TOP_STAGE_VARS = TOP_SLOW_LIBS='$(strip $(call asap7_libs,SS,LVT RVT SLVT) $(TOP
 	TOP_FAST_LIBS='$(strip $(call asap7_libs,FF,LVT RVT SLVT) $(TOP_TILE_FAST))' \
 	TOP_SET_RC=$(ASAP7_DIR)/setRC.tcl
 
+TOP_STAMPS := $(TOP_BUILD)/stamps
+
+# $(call top_stamp,stage,input files,settings)
+# As in the tile's flow, a stage runs again when an input's content changes,
+# not when a file is merely touched.
+define top_stamp
+$(TOP_STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-signoff top-check top-image top-image-routed top-congestion
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/$(TOP)_floorplan.def
@@ -48,7 +60,9 @@ top-final: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds
 # ports' driving cell.
 $(TOP_NETLIST): private THREADS = $(TOP_THREADS)
 $(TOP_NETLIST): private SYNTH_LIBS += $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(TOP_TILE_SLOW)
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_SLOW)
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_SLOW) tools/flow.mk,$(TOP_SYNTH_DONT_USE)))
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.sum
 	@$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_SYNTH_DONT_USE),mxu_tile)
 
 # FLOORPLAN
@@ -57,7 +71,9 @@ TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE_LEF) 
 	flow/top/outline.tcl flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl
 
 $(TOP_RESULTS)/2_floorplan.odb: private THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOORPLAN_INPUTS)
+$(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_DONT_USE)))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sum
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -72,7 +88,9 @@ $(TOP_BUILD)/$(TOP)_floorplan.def: $(TOP_RESULTS)/2_floorplan.odb flow/top/repor
 
 # PLACEMENT
 $(TOP_RESULTS)/3_place.odb: private THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/global_place_post.tcl flow/top/scan_stitch.tcl
+$(eval $(call top_stamp,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/top/global_place_post.tcl flow/top/scan_stitch.tcl,$(TOP_DONT_USE)))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sum
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-place,$(TOP_BUILD)/place.log)
 
 $(TOP_BUILD)/$(TOP)_placed.def: private THREADS = $(TOP_THREADS)
@@ -86,8 +104,10 @@ $(TOP_BUILD)/$(TOP)_placed.def: $(TOP_RESULTS)/3_place.odb flow/top/report_stage
 # Trunk, H-tree and strip branches, the leaf trees, the branch balance,
 # then timing repair against the built tree.
 $(TOP_RESULTS)/4_cts.odb: private THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) \
-		flow/top/clock_trunk.tcl flow/top/cts_post.tcl flow/top/scan_order.tcl
+$(eval $(call top_stamp,cts,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) \
+	flow/top/clock_trunk.tcl flow/top/cts_post.tcl flow/top/scan_order.tcl,$(TOP_DONT_USE)))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sum
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-cts,$(TOP_BUILD)/cts.log)
 
 $(TOP_BUILD)/$(TOP)_cts.txt: private THREADS = $(TOP_THREADS)
@@ -101,7 +121,9 @@ $(TOP_BUILD)/$(TOP)_cts.txt: $(TOP_RESULTS)/4_cts.odb flow/top/report_stage.tcl 
 # Global routing with repair, detailed routing with antenna repair, and
 # filler cells.
 $(TOP_RESULTS)/5_3_fillcell.odb: private THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/top/global_route_pre.tcl tools/top_route_hold.tcl
+$(eval $(call top_stamp,route,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/top/global_route_pre.tcl tools/top_route_hold.tcl,$(TOP_DONT_USE)))
+
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.sum
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-route,$(TOP_BUILD)/route.log)
 
 # Hold repair on the routed top with extracted wires. The result takes the
@@ -112,7 +134,9 @@ TOP_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$
 TOP_HOLD_MARGIN := $(shell awk '/^export HOLD_SLACK_MARGIN/ {print $$4}' $(TOP_CONFIG))
 
 $(TOP_RESULTS)/5_4_eco.odb: private THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/top/eco.tcl tools/top_eco.tcl
+$(eval $(call top_stamp,eco,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_CONFIG) $(TOP_SDC) flow/top/eco.tcl tools/top_eco.tcl,$(TOP_DONT_USE)))
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sum
 	@$(call pnr_script,flow/top/eco.tcl,$(TOP_BUILD)/eco.log,\
 		$(TOP_STAGE_VARS) TOP_DB=$< TOP_STAGE_SDC=$(TOP_SDC) TOP_DONT_USE='$(TOP_DONT_USE)' \
 		TOP_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
@@ -122,7 +146,9 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/top/eco.tcl too
 # FINISH
 # Final report and DEF, then the GDS with the tiles' GDS merged in.
 $(TOP_RESULTS)/6_final.odb: private THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_4_eco.odb $(TOP_TILE_GDS) flow/top/layer_rc.tcl
+$(eval $(call top_stamp,final,$(TOP_RESULTS)/5_4_eco.odb $(TOP_TILE_GDS) $(TOP_CONFIG) flow/top/layer_rc.tcl,$(TOP_DONT_USE)))
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sum
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-finish do-gds,$(TOP_BUILD)/final.log)
 
 $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds: private THREADS = $(TOP_THREADS)
