@@ -41,3 +41,10 @@ input_ns = [0.0, 0.5]
 [[timing.port]]
 name = "drain_out*"
 output_ns = [0.0, 0.618]
+
+# The tile at its own ports, with reset and drain loads together, which the
+# top's control launch never presents.
+[[extra_bench]]
+top = "mxu_tile_tb"
+files = ["tb/tile_tb.sv"]
+plusargs = ["+test=drain_reset"]
