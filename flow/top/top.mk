@@ -138,7 +138,7 @@ $(eval $(call top_stamp,eco,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_CONFIG) $(TOP_
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sum
 	@$(call pnr_script,flow/top/eco.tcl,$(TOP_BUILD)/eco.log,\
-		$(TOP_STAGE_VARS) TOP_DB=$< TOP_STAGE_SDC=$(TOP_SDC) TOP_DONT_USE='$(TOP_DONT_USE)' \
+		$(TOP_STAGE_VARS) TOP_DB=$(TOP_RESULTS)/5_3_fillcell.odb TOP_STAGE_SDC=$(TOP_SDC) TOP_DONT_USE='$(TOP_DONT_USE)' \
 		TOP_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
 		TOP_ECO_ROUND=tools/top_eco.tcl TOP_ECO_DB=$@)
 	cp $@ $(TOP_RESULTS)/5_route.odb
