@@ -105,7 +105,7 @@ export TOP_TILE_SLOW_VIEW = $(abspath $(TOP_TILE_VIEWS)/mxu_tile_ss.lib)
 export TOP_TILE_FAST_VIEW = $(abspath $(TOP_TILE_VIEWS)/mxu_tile_ff.lib)
 export TOP_CTS_MAX_SKEW = 30
 export TOP_CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
-export TOP_PORT_CLOCK_LEAD = 20
+export TOP_PORT_CLOCK_LEAD = 14
 
 # ROUTING
 # Repair after global routing keeps 10% of slew and load in hand for the

@@ -175,8 +175,10 @@ set target [latest $branches]
 
 # The input port registers are clocked ahead of the rest, which takes hold
 # padding off the port paths, whose minimum input delay is 0 ps from the
-# mean arrival. Sign-off keeps port registers within 5% of the period of
-# the mean, so the lead stays well inside that at SS, the widest corner.
+# mean arrival. Sign-off keeps port registers within 5% of the period
+# (41.7 ps) of the mean. The target lies some 8 ps above the mean, and a
+# branch lands up to half a pad from its target with its leaves spread
+# about that, so a lead of 20 ps put 42 port registers 42.3 ps early at SS.
 foreach branch $branches {
     set branch_target $target
     if {$branch in $top_clock(port_strips)} {

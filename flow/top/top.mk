@@ -162,8 +162,12 @@ $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds &: $(TOP_RESULTS)/6_final.
 	@cat $(TOP_BUILD)/final.txt
 
 # SIGN-OFF
+# After a change that moves the figures, TOP_SIGNOFF_ARGS=--record renews the
+# top's row of runs/signoff.csv.
+TOP_SIGNOFF_ARGS ?=
+
 top-signoff: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_THREADS)
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS)
 
 # CHECKS
 top-check: $(TOP_BUILD)/$(TOP)_placed.def
