@@ -31,7 +31,7 @@ set all_early {}
 dict for {level times} $arrivals {
     set late [lmap {early late} $times {set late}]
     set all_late [concat $all_late $late]
-    set all_early [concat $all_early [lmap {early late} $times {set early}]]
+    set all_early [concat $all_early [lmap {first last} $times {set first}]]
     set low [tcl::mathfunc::min {*}$late]
     set high [tcl::mathfunc::max {*}$late]
     set entry ""
