@@ -164,4 +164,4 @@ handoff-check: handoff-views handoff-sdc handoff-scan handoff-timing flow/handof
 	python3 flow/handoff/manifest.py --handoff $(HANDOFF) --out $(HANDOFF)/manifest.txt \
 		--top-signoff $(HANDOFF_TOP_SIGNOFF) --tile-signoff $(HANDOFF_TILE_SIGNOFF) \
 		--expect $(HANDOFF_EXPECTED) --source $(HANDOFF_SOURCES) \
-		--constraints top=$(HANDOFF_TOP_SDC) tile=$(HANDOFF_TILE_SDC) $(if $(HANDOFF_RUN),--run $(HANDOFF_RUN))
+		--constraints top=$(HANDOFF_TOP_SDC) tile=$(HANDOFF_TILE_SDC) $(if $(HANDOFF_RUN),--run '$(HANDOFF_RUN)')
