@@ -65,9 +65,10 @@ that covers it. Bench runs are named by their plusargs.
      - serious as first read
      - Port delays count from the mean clock arrival at the port registers,
        which sit at their pins.
-     - Constraints use the mean arrival; the top's sign-off run 011 passes
-       setup at SS and hold at FF on the port paths, with port registers
-       within 21 ps of the mean.
+     - Constraints use the mean arrival; the top's sign-off run 017 passes
+       setup at SS and hold at FF on the port paths, with the input port
+       registers clocked 14 ps ahead of the other branches and within
+       sign-off's window of 41.65 ps of the mean (runs 015 and 016).
    * - R6
      - With M7 the only vertical layer over the tiles, a trunk to the array
        centre and on to leaves on the tiles' south edges gives 465 to 760 ps
@@ -76,16 +77,18 @@ that covers it. Bench runs are named by their plusargs.
      - The trunk runs straight to the centre of the tile clock pins on M6 and
        M7 at double width and spacing; 200 ps inside the tile, 400 ps in the
        top.
-     - Flat clock report of run 011: 599 ps insertion and 89 ps skew at SS.
+     - Flat clock report of run 017 (branches by band, run 014): 517.4 ps
+       insertion and 65.5 ps skew at SS.
    * - R7
      - A feedthrough with BUFx4 at both pins takes about 105 ps at SS, so the
        fourth tile's T0 input arrives at about 488 ps.
      - moderate
      - 95 ps per feedthrough with BUFx8 or stronger at the pins, and T0
        arrival by 500 ps.
-     - The tile's feedthrough constraints; the flat stall report of run 011
-       gives 67 ps a feedthrough, but the control bundle reaches tile (3, 3)
-       at 547 ps, over the 500 ps budget (open).
+     - The tile's feedthrough constraints and the top's 215 ps bound from a
+       launch register to the first tile's pin (run 013); the flat stall
+       report of run 017 gives at most 65.1 ps a feedthrough and the latest T0
+       input at 356.2 ps.
    * - R8
      - A 4:1 result select at the pins gathers each bit from four capture
        rows over 276 um, about 512 vertical nets across an 11 um strip with
@@ -123,9 +126,9 @@ that covers it. Bench runs are named by their plusargs.
      - ``res_credit`` enters at the north end of the east edge and its port
        register is placed along the north strip towards the sequencer,
        within its input window. The counter stays in the sequencer.
-     - Placement run 005 and the flat stall report of run 011: the credit
-       port register sits in the sequencer's region, +102.6 ps into it and
-       +148.8 ps onwards at SS.
+     - Placement run 005 and the flat stall report of run 017: the credit
+       port register sits in the sequencer's region, +105.6 ps into it and
+       +151.0 ps onwards at SS.
    * - R12
      - A commit waits behind an open transfer. Software then stages the
        next set, and when the transfer closes the waiting commit copies the
