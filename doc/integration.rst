@@ -2,77 +2,385 @@ Mugwort-MXU integration notes
 =============================
 
 These notes are for the chip team that places ``mxu_top`` in the cluster. The
-unit is a hard macro with its own clock tree, power grid up to M9 and sixteen
-copies of the hardened tile ``mxu_tile`` inside. Ports, registers and the
-outcome of colliding requests are in *Mugwort-MXU interface*.
+unit is a hard macro of 361.72 um by 350.72 um with its own clock tree, its
+power grid up to M9 and sixteen copies of the hardened tile ``mxu_tile``
+inside. Ports, registers and the outcome of colliding requests are in
+*Mugwort-MXU interface*, the plan of record in *Mugwort-MXU specification*.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers every view into ``build/handoff/``. It has not yet
-been run end to end from a clean checkout.
+``make handoff`` gathers every view into ``build/handoff/``. It runs four
+targets in turn:
+
+- ``handoff-views`` copies the layouts, abstracts, timing models, netlists
+  and parasitics, and writes the top's abstract from its routed layout.
+- ``handoff-sdc`` writes the constraints of each level, mode and corner and
+  checks that each file is plain SDC.
+- ``handoff-scan`` writes the chain lists of both levels from the routed
+  netlists.
+- ``handoff-check`` times the top from the hand-off files alone, compares
+  the figures with the top's sign-off run, writes the manifest and checks
+  it.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - corner or mode
    * - layout
      - ``mxu_top.gds`` (tiles merged), ``mxu_tile.gds``
+     -
    * - abstract
      - ``mxu_top.lef``, ``mxu_tile.lef``
-   * - timing models
+     -
+   * - timing model of the tile
      - ``mxu_tile_ss.lib``, ``mxu_tile_tt.lib``, ``mxu_tile_ff.lib``
-   * - netlists
-     - ``mxu_top.v``, ``mxu_tile.v`` (routed, with scan)
+     - SS, TT, FF
+   * - routed netlists with scan
+     - ``mxu_top.v``, ``mxu_tile.v``
+     -
    * - parasitics
-     - ``mxu_top_CORNER.spef``, ``mxu_tile_CORNER.spef``
+     - ``mxu_top_CORNER.spef``, ``mxu_tile_CORNER.spef`` (``ss``, ``tt``,
+       ``ff``)
+     - SS, TT, FF
    * - constraints
-     - ``mxu_top.sdc``, ``mxu_tile.sdc`` (both modes, chosen by
-       ``SIGNOFF_MODE``)
+     - ``mxu_top_MODE_CORNER.sdc``, ``mxu_tile_MODE_CORNER.sdc`` (``func``
+       or ``shift``, then ``ss``, ``tt`` or ``ff``)
+     - func and shift at SS, TT, FF
+   * - scan chains
+     - ``mxu_top_scan_chains.txt``, ``mxu_tile_scan_chains.txt``
+     -
+   * - timing check
+     - ``handoff_timing.txt``
+     - func and shift at SS and FF
+   * - manifest
+     - ``manifest.txt``
+     -
 
-The tile's timing models are written from the routed tile, one corner per
-session, from its constraints without the driving-cell lines, so that a fast
-view never carries slow clock-to-output delays.
+The netlists and parasitics are those that the sign-off run of each level
+extracted from its layout. The tile's timing models were written from the
+routed tile, one corner per session, from its constraints without the
+driving-cell lines, so that a fast view never carries slow clock-to-output
+delays. The tile's instances in ``mxu_top.v`` are named ``u_tile_rT_cU``,
+tile row ``T`` from the north and tile column ``U`` from the west.
 
-Clock and reset
----------------
+``manifest.txt`` lists every file with its level, view, corner or mode,
+size in bytes and sha256, and what made it: the sign-off run that read or
+wrote it, or the commit at which ``make handoff`` generated it. Its header
+names the commit, any file changed against it and both sign-off reports with
+their verdicts. ``handoff-check`` fails, and the manifest ends with the
+reason, when a view was read or written by no passing sign-off run, when the
+top's run merged or read another tile view than the one handed off, or when
+the constraints differ from those that the sign-off runs read.
 
-- ``clk`` enters within 20 um of the southeast corner, where the cluster's
-  clock spine ends. Insertion delay inside the unit is at most 600 ps and the
-  skew at most 100 ps over every register of both levels.
-- The port budgets count from the mean clock arrival at the port registers.
-  The feeders and the receiver must be clocked from the same spine, within
-  those limits, for the budgets to hold.
-- ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time; each
-  is synchronized inside. The feeders and the result receiver must be reset
-  with ``rst_n`` and restart at a block boundary.
+The release 1.0 hand-off was made by ``make handoff`` after run 017, the
+``make signoff`` of commit ``63f9ed1`` from a clean checkout, in which both
+levels passed sign-off. ``handoff-check`` passed. The figures below come
+from run 017 unless they name another run.
 
-Power
+.. list-table:: Plain timing session on the hand-off files against the top's sign-off, run 017
+   :header-rows: 1
+
+   * - mode, corner
+     - check
+     - plain session
+     - sign-off
+   * - func, SS
+     - setup
+     - +109.5 ps
+     - +109.5 ps
+   * - func, FF
+     - hold
+     - +7.0 ps
+     - +7.1 ps
+   * - shift, SS
+     - setup
+     - +230.1 ps
+     - +230.0 ps
+   * - shift, FF
+     - hold
+     - +7.0 ps
+     - +7.1 ps
+
+The session reads the kit's stock clock gate models, which sign-off reads
+with one timing condition removed, and can take another reference register
+at the same mean, so a figure can differ by a few tenths of a ps. With the
+tile's netlist and parasitics in place of its timing model, the session
+gives +18.9 ps of setup at SS and +5.3 ps of hold at FF, both inside a
+tile.
+
+Constraints
+-----------
+
+Each SDC file was read by the timer on the routed netlist and parasitics of
+its level at one corner and written out again, so it holds only SDC
+commands with numbers, no variables and no sourced files. Its first line
+says that it was generated and by which script, and its header gives the
+mode, the corner and the reference registers. Times are in ps and loads in
+fF, the units of the kit's Liberty files.
+
+The port budgets count from the mean clock arrival at the top's own
+registers of the port's clock, the tiles' registers left out. Each port
+delay names, by ``-reference_pin``, the clock pin of the register nearest
+that mean, which is the form the sign-off run times. The mean moves with
+the corner, so each corner has a file of its own, and a file must be used
+with the views of its corner. Object names from synthesis carry ``$``
+(``u_drain.pair0[76]$_DFF_P_``), and these stand inside braces, where Tcl
+substitutes nothing. The tile's files hold the tile's own budgets at its
+pins, which the top meets, and serve to time the tile alone.
+
+.. list-table:: Mean clock arrival at the top's registers, top sign-off, run 017
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 455.5 ps
+     - 358.4 ps
+     - 302.7 ps
+   * - ``ring_clk``
+     - 248.2 ps
+     - 188.3 ps
+     - 153.8 ps
+
+The input port registers are clocked about 14 ps ahead of the other
+registers at SS, and stand within 30.9 ps of the mean at every corner.
+
+.. list-table:: Port budgets, maximum delay from that mean
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - inputs ``a_valid``, ``a_data``, ``b_valid``, ``b_data``
+     - ``clk``
+     - 375 ps
+     - 4.0 ns
+   * - outputs ``a_ready``, ``b_ready``
+     - ``clk``
+     - 375 ps
+     - 4.0 ns
+   * - input ``res_credit``
+     - ``clk``
+     - 415 ps
+     - 4.0 ns
+   * - outputs ``res_valid``, ``res_data``
+     - ``clk``
+     - 335 ps
+     - 4.0 ns
+   * - ring inputs, with ``ring_node_id``, and ring outputs
+     - ``ring_clk``
+     - 2.0 ns
+     - 4.0 ns
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 100 ps
+     - 4.0 ns
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``ring_clk``
+     - 100 ps
+     - 4.0 ns
+
+Every minimum delay is 0 ps. The periods are 833 ps for ``clk`` and 5.0 ns
+for ``ring_clk`` in func, and 10 ns for both in shift. Setup uncertainty is
+25 ps and hold uncertainty 8 ps, with 5% early and late derates on cells and
+nets. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 6 fF.
+``rst_n`` and ``ring_rst_n`` are asynchronous, and each is bounded to 833 ps
+from its pin to its synchronizer with no hold check. The configuration
+crossing between the two clocks is bounded to 833 ps in each direction, also
+with no hold check.
+
+The feeders and the receiver must be clocked from the same spine as
+``clk``, within these limits, for the budgets to hold.
+
+Clock
 -----
 
-The supplies are fed as bump points on M9. M8 and M9 carry power only, and
-signals route up to M7. Static IR drop inside the unit is budgeted at 2% in
-the top and 1% in each tile, out of 3% per rail.
+``clk`` is on M5 at the south edge, 10.0 um from the southeast corner
+(x = 351.71 um), where the cluster's clock spine ends. ``ring_clk`` is on
+M5 at the south edge at x = 21.08 um.
 
-Software sequence
------------------
+.. list-table:: Insertion delay of ``clk``, flat over every register of both levels, run 017
+   :header-rows: 1
+
+   * - corner
+     - insertion (latest arrival)
+     - skew
+     - with the sign-off parasitics (hand-off session)
+   * - SS
+     - 517.4 ps
+     - 65.5 ps
+     - 516.4 ps, 62.9 ps
+   * - FF
+     - 341.7 ps
+     - 47.1 ps
+     - 345.4 ps, 49.7 ps
+
+The specification allows 600 ps of insertion and 100 ps of skew at SS, skew
+being the spread of the late arrivals. With the early derate on the
+earliest register and the late one on the latest, the spread reads 122.8 ps
+at SS. The tiles' clock pins see 288 to 327 ps of the insertion at SS, and
+each tile adds about 190 ps from its pin to its registers.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous and active low,
+and each is synchronized in its own domain. A reset is complete within eight
+cycles of its own clock after the pin falls, and each pin must stay low for
+at least eight cycles of its own clock.
+
+At power-up both pins must be low together for at least eight ``ring_clk``
+cycles (40 ns), and ``rst_n`` must not rise before the ring domain's reset is
+complete. If the core leaves reset first, it takes the offer of a ring node
+whose registers are still unknown. After power-up either pin may be pulsed
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what the chip sees
+   * - core
+     - The block in progress is lost with its unsent results. During the
+       reset ``a_ready``, ``b_ready`` and ``res_valid`` are 0 and
+       ``res_credit`` is ignored. The credit count restarts at eight. The
+       ring node then transfers its committed set again, and the readys rise
+       once the core has applied it. The feeders and the result receiver
+       must be reset with ``rst_n`` and restart at a block boundary.
+   * - ring
+     - The ring registers return to their defaults and a transfer in flight
+       is dropped. The core keeps its applied set and goes on computing.
+       During the reset ``ring_out_valid`` and ``ring_out_data`` are 0, and
+       the node acts on ring beats again within six ``ring_clk`` cycles after
+       ``ring_rst_n`` rises.
+
+Register ring
+-------------
+
+The ring beat and the registers are given in *Mugwort-MXU interface*,
+section "Ring node". Every beat is forwarded one ``ring_clk`` cycle later,
+and a write to this node returns to the sender unchanged as its
+acknowledge. ``ring_node_id`` must be strapped. To program a set:
 
 1. Write FORMAT and KLEN of this node.
 2. Write COMMIT with a tag not in use by an applied set.
 3. Read APPLIED until it returns that tag. If STATUS bit 2 is set, a commit
-   was already pending: wait for it to be applied and commit again.
+   was already pending, so wait for it to be applied and commit again.
 4. Start the operand streams.
 
-After a core reset the unit reapplies the last committed set by itself. After
-a ring reset the node holds the defaults until the next commit.
+Until the first commit the unit runs with the defaults (E4M3 on both ports,
+biases 0, K = 256). After a core reset the unit reapplies the last committed
+set by itself. After a ring reset the node holds the defaults until the next
+commit, and a later core reset alone brings them into the core.
 
-Test
-----
+Scan and test mode
+------------------
 
-Scan shift runs at 100 MHz on both clocks with ``scan_en`` at 1. There are 21
-chains (``scan_in[c]`` to ``scan_out[c]``): 0 to 15 through the four tiles of
-tile column ``c div 4``, 16 to 19 through the top's core registers and 20
-through the ring registers. ASAP7 scan flops have only an inverted output, and
-every chain as stitched has an even number of inversions, so each one shifts
-its data out uninverted.
+Scan is full scan with synchronous resets. ``scan_en`` at 1 selects shift on
+every flop and opens every clock gate. Shift runs at 100 MHz on both clocks
+with the 4.0 ns port budgets above. In func ``scan_en`` must be held at 0.
+
+.. list-table:: Chains of the top, hand-off of run 017
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - path
+     - length
+   * - 0 to 15
+     - ``clk``
+     - chain ``c mod 4`` of the four tiles of tile column ``c div 4``, north
+       to south
+     - 3,996 flops for chains 0, 4, 8 and 12, 4,000 for the others
+   * - 16 to 19
+     - ``clk``
+     - the top's core registers
+     - 1,522, 1,522, 1,522 and 1,520 flops
+   * - 20
+     - ``ring_clk``
+     - the ring registers
+     - 154 flops
+
+The 21 chains hold all 70,224 flops of the unit. ASAP7 scan flops pass on
+their inverted output, and every chain of the top has an even number of
+inversions, so data shifts out uninverted. ``mxu_top_scan_chains.txt``
+lists, for each chain, its ports, clock, length and inversions, and then
+every cell from ``scan_in`` to ``scan_out`` with the tile instance in its
+name and whether its state is inverted from ``scan_in`` and towards
+``scan_out``. ``mxu_tile_scan_chains.txt`` does the same for the tile's four
+chains alone.
+
+The chains were checked by a four-state shift simulation of the routed
+netlists, core chains with ``ring_clk`` stopped and then chain 20 with
+``clk`` stopped. No test patterns have been generated.
+
+Power
+-----
+
+The unit has one supply pair, VDD and VSS. Their pins are the M9 straps,
+1.8 um wide on a 6.0 um pitch, and M8 and M9 carry power only. The
+sign-off run fed each net at bump points on M9 every 42 um, one of each net
+staggered by 21 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - points
+     - first and last point (x, y)
+   * - VDD
+     - 81, a 9 by 9 array
+     - (12.08, 12.0) um to (348.08, 348.0) um
+   * - VSS
+     - 64, an 8 by 8 array
+     - (33.08, 33.0) um to (327.08, 327.0) um
+
+The top's sign-off run gives 239.4 mW on the workload bench at TT and
+0.70 V, of which 223.9 mW is the sixteen tiles at 13.99 mW each. That is
+about 342 mA in each supply, 4.2 mA for each VDD point and 5.3 mA for each
+VSS point on average.
+
+.. list-table:: Static IR drop, budget and sign-off figure
+   :header-rows: 1
+
+   * - level
+     - budget
+     - measured
+     - run
+   * - tile
+     - 1%
+     - 0.28%
+     - run 017
+   * - top, with each tile at its own run's power
+     - 2%
+     - 1.04% VDD, 1.20% VSS
+     - run 017
+   * - both together
+     - 3%
+     - 1.49%
+     - run 017
+
+The worst points lie in the west tiles of the lower two tile rows, tile
+(2, 0) for VDD and tile (3, 0) for VSS.
+
+Open items and thin margins
+---------------------------
+
+Nothing is pending. The thinnest margins are these:
+
+- Hold at FF: +5.3 ps inside the tile, +7.1 ps at the top (input ports of
+  the A stream), +5.9 ps in flat timing of both levels.
+- The tile clock pins of tile rows 0 and 1 arrive about 30 ps after those of
+  rows 2 and 3. The skew of 65.5 ps includes it.
+- The hand-off constraints hold one reference register for each corner. A
+  chip flow that loads several corners in one session should take the file
+  of each corner in a session of its own, since a reference register
+  picked for several corners at once sat up to 8 ps away from the mean at
+  FF in the project's own flow.
+- No scan test patterns have been generated.
