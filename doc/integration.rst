@@ -23,41 +23,51 @@ targets in turn:
   the figures with the top's sign-off run, writes the manifest and checks
   it.
 
-.. list-table::
+.. list-table:: Hand-off of release 1.0 (commit ``63f9ed1``, run 017)
    :header-rows: 1
 
    * - view
      - file
      - corner or mode
+     - made by
    * - layout
      - ``mxu_top.gds`` (tiles merged), ``mxu_tile.gds``
      -
+     - the flow, signed off in run 017
    * - abstract
      - ``mxu_top.lef``, ``mxu_tile.lef``
      -
+     - ``make handoff`` and ``tile-handoff`` from the routed layouts of run 017
    * - timing model of the tile
      - ``mxu_tile_ss.lib``, ``mxu_tile_tt.lib``, ``mxu_tile_ff.lib``
      - SS, TT, FF
+     - ``tile-handoff`` from the tile's sign-off parasitics of run 017
    * - routed netlists with scan
      - ``mxu_top.v``, ``mxu_tile.v``
      -
+     - the sign-off runs of run 017
    * - parasitics
      - ``mxu_top_CORNER.spef``, ``mxu_tile_CORNER.spef`` (``ss``, ``tt``,
        ``ff``)
      - SS, TT, FF
+     - the sign-off runs of run 017
    * - constraints
      - ``mxu_top_MODE_CORNER.sdc``, ``mxu_tile_MODE_CORNER.sdc`` (``func``
        or ``shift``, then ``ss``, ``tt`` or ``ff``)
      - func and shift at SS, TT, FF
+     - ``make handoff`` at ``63f9ed1``
    * - scan chains
      - ``mxu_top_scan_chains.txt``, ``mxu_tile_scan_chains.txt``
      -
+     - ``make handoff`` at ``63f9ed1``
    * - timing check
      - ``handoff_timing.txt``
      - func and shift at SS and FF
+     - ``make handoff`` at ``63f9ed1``
    * - manifest
-     - ``manifest.txt``
+     - ``manifest.txt``, with the size and sha256 of each file
      -
+     - ``make handoff`` at ``63f9ed1``
 
 The netlists and parasitics are those that the sign-off run of each level
 extracted from its layout. The tile's timing models were written from the
