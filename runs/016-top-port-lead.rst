@@ -1,5 +1,5 @@
 016 Input port registers ahead of the mean, within sign-off's window
-===================================================================
+====================================================================
 
 The whole top run on the layout of run 015 (commit 23b293f, with
 ``--record``) failed one check::
