@@ -12,7 +12,7 @@ buffer and the wire give 25 to 40 ps.
 Reading the paths showed that the flow padded these ends further than
 sign-off needed. Sign-off gave ``a_data[5]`` +28.6 ps with two hold cells,
 where one would have served. The port budgets name, by ``-reference_pin``,
-the register whose clock arrival is nearest the mean, and the helper picks
+the register whose clock arrival is nearest the mean, and ``at_mean_arrival`` picks
 it from the arrivals at the moment the constraints are read. The flow read
 them before any wires were estimated or extracted, so it took a register
 whose arrival on the routed top lay 14 ps before the mean at FF::
@@ -28,8 +28,8 @@ Fixes, in one run:
 - The input port registers of each band have a clock buffer of their own
   (run 014), which the balance sets 20 ps ahead of the other branches at
   SS. Sign-off allows port registers 5% of the period (41.7 ps) from the
-  mean at every corner. The lead comes to about 11 ps at FF.
-- With both corners loaded, the helper takes one reference register for
+  mean at every corner. At FF the offset comes to about 11 ps.
+- With both corners loaded, ``at_mean_arrival`` takes one reference register for
   both, which sat up to 8 ps later at FF than the one that sign-off picks
   for FF alone. A first run at the old margin of 4 ps ended at -4.2 ps in
   sign-off, on 56 input ports. The hold margin is now 12 ps.

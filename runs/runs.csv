@@ -41,7 +41,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 015,2026-12-20,23390b6+,top,final,124.2,0.0,11.3,0,,27436,4187.2,15.7,hold margin 12 ps; 7448 hold cells of which 3696 before input port registers; flat insertion 517.1 ps and skew 78.0 ps at SS; latest T0 input 355.4 ps
 015,2026-12-20,6a612dd,top,signoff,125.3,0.0,7.9,,,27436,4187.2,15.7,--only slack and electrical: both pass
 016,2026-12-20,23b293f,top,signoff,125.3,0.0,7.9,0,,27436,4187.2,15.7,whole run with --record on the layout of run 015: clocks fail; 42 of 1294 port registers up to 42.3 ps before the mean at SS against 41.65 ps
-016,2026-12-21,23b293f+,top,final,96.5,0.0,8.0,0,,28202,,,input port lead 8 ps: 8311 hold cells (6035 before input ports); port registers within 28.7 ps of the mean at SS; sign-off slack: hold +8.9 ps setup +91.7 ps
-016,2026-12-21,23b293f+,top,final,111.1,0.0,10.5,0,,27609,,,input port lead 14 ps: 7650 hold cells (4637 before input ports); port registers within 29.7 ps of the mean at SS; sign-off slack: hold +7.1 ps setup +109.5 ps
+016,2026-12-21,23b293f+,top,final,96.5,0.0,8.0,0,,28202,,,input port registers 8 ps early: 8311 hold cells (6035 before input ports); port registers within 28.7 ps of the mean at SS; sign-off slack: hold +8.9 ps setup +91.7 ps
+016,2026-12-21,23b293f+,top,final,111.1,0.0,10.5,0,,27609,,,input port registers 14 ps early: 7650 hold cells (4637 before input ports); port registers within 29.7 ps of the mean at SS; sign-off slack: hold +7.1 ps setup +109.5 ps
 017,2026-12-21,63f9ed1,tile,signoff,11.2,0.0,5.3,0,0,20958,3335.5,57.9,release run from a clean checkout with --record: SIGNOFF PASS; mutants 100% with the tile bench
 017,2026-12-21,63f9ed1,top,signoff,109.5,0.0,7.1,0,0,27609,4170.1,15.7,release run from a clean checkout with --record: SIGNOFF PASS; IR 1.04% VDD 1.20% VSS; insertion 517.4 ps skew 65.5 ps; latest T0 356.2 ps; port registers within 30.9 ps of the mean; 5409 s for make signoff

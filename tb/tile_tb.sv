@@ -113,7 +113,7 @@ module mxu_tile_tb;
     function automatic logic [31:0] dot_product(logic [63:0] a_row, logic [63:0] b_column);
         longint sum = 0;
         longint magnitude;
-        int lead = 0;
+        int leading = 0;
         for (int k = 0; k < 8; k++)
             sum += operand_value(a_row[8*k +: 8]) * operand_value(b_column[8*k +: 8]);
         if (sum == 0)
@@ -121,8 +121,8 @@ module mxu_tile_tb;
         magnitude = (sum < 0) ? -sum : sum;
         for (int p = 0; p < 40; p++)
             if (magnitude[p])
-                lead = p;
-        return {sum < 0, 8'(127 + lead - 8), 23'((magnitude << (23 - lead)) & 64'h7F_FFFF)};
+                leading = p;
+        return {sum < 0, 8'(127 + leading - 8), 23'((magnitude << (23 - leading)) & 64'h7F_FFFF)};
     endfunction
 
     logic [63:0] shadow_model [4][2];     // per row group and lane row, {lane (i, 1), lane (i, 0)}

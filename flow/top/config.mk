@@ -91,7 +91,7 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 # clock_trunk.tcl builds the trunk, the H-tree to the tile clock pins and
 # a branch for each band of each strip, and hands the leaf nets to the tree
 # builder. cts_post.tcl delays each branch to the latest one, and the
-# input port registers to TOP_PORT_CLOCK_LEAD before it, stitches the
+# input port registers to TOP_PORT_CLOCK_EARLY before it, stitches the
 # core scan chains again by clock leaf (scan_order.tcl), reads the
 # constraints again against the built tree, and only then repairs timing.
 # The flow has unset SDC_FILE by then, so the path goes under a name of
@@ -105,7 +105,7 @@ export TOP_TILE_SLOW_VIEW = $(abspath $(TOP_TILE_VIEWS)/mxu_tile_ss.lib)
 export TOP_TILE_FAST_VIEW = $(abspath $(TOP_TILE_VIEWS)/mxu_tile_ff.lib)
 export TOP_CTS_MAX_SKEW = 30
 export TOP_CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
-export TOP_PORT_CLOCK_LEAD = 14
+export TOP_PORT_CLOCK_EARLY = 14
 
 # ROUTING
 # Repair after global routing keeps 10% of slew and load in hand for the

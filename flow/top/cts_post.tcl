@@ -178,11 +178,11 @@ set target [latest $branches]
 # mean arrival. Sign-off keeps port registers within 5% of the period
 # (41.7 ps) of the mean. The target lies some 8 ps above the mean, and a
 # branch lands up to half a pad from its target with its leaves spread
-# about that, so a lead of 20 ps put 42 port registers 42.3 ps early at SS.
+# about that, so an offset of 20 ps put 42 port registers 42.3 ps early at SS.
 foreach branch $branches {
     set branch_target $target
     if {$branch in $top_clock(port_strips)} {
-        set branch_target [expr {$target - $::env(TOP_PORT_CLOCK_LEAD)}]
+        set branch_target [expr {$target - $::env(TOP_PORT_CLOCK_EARLY)}]
     }
     set count [pad_before $branch $roots($branch) [list $branch] $branch_target]
     puts [format "Clock branch %s: %d pad buffers, %.1f ps at SS, %.1f ps at FF against %.1f ps" $branch $count {*}$top_clock(latency,$branch) $branch_target]

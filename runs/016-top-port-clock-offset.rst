@@ -17,7 +17,7 @@ mutants, before DRC, since its layout was to change. Every other check that
 had run passed (slack, electrical, ir, lvs, sdc, exceptions, constrained,
 crossings, gatesim, bench, coverage, mutants among them).
 
-Two leads were tried on a copy of the flow, each judged by the port
+Two offsets were tried on a copy of the flow, each judged by the port
 registers' distance from the mean at SS (a timing session that reads the
 constraints after the flow's parasitics, as sign-off does) and by
 ``signoff run --only slack``:
@@ -25,7 +25,7 @@ constraints after the flow's parasitics, as sign-off does) and by
 .. list-table::
    :header-rows: 1
 
-   * - lead at SS (ps)
+   * - offset at SS (ps)
      - earliest port register from the mean at SS (ps)
      - hold cells, of which before input ports
      - sign-off hold at FF / setup at SS (ps)
@@ -43,7 +43,7 @@ constraints after the flow's parasitics, as sign-off does) and by
      - +7.1 / +109.5
 
 Pad buffers come in steps of about 15 ps, so the distance does not follow
-the lead in proportion. A lead of 14 ps keeps about 12 ps of the window in
-hand and takes 660 hold cells fewer than a lead of 8 ps. It is the flow's
+the offset in proportion. An offset of 14 ps keeps about 12 ps of the window
+in hand and takes 660 hold cells fewer than one of 8 ps. It is the flow's
 setting from commit 63f9ed1. The copy and the main build gave the same DEF,
 byte for byte, at four and at six threads.
