@@ -85,3 +85,55 @@ flat-stall-report: $(CHECK_EXPORTS)
 clock-report: $(CHECK_EXPORTS)
 	@$(call flat_checks,clock_report)
 	@cat $(foreach corner,$(CHECK_CORNERS),$(CHECK_BUILD)/clock_report_$(corner).txt)
+
+# SPARE CELLS
+# Each level's spare cells against the plan (checks/spares.tcl): groups and
+# mix, fixed and dont_touch, tied inputs, unloaded outputs, registers on the
+# tree and on a chain, and utilization with and without them.
+SPARES_GROUPS_mxu_tile := 16
+SPARES_GROUPS_mxu_top := 20
+CHECK_RESULTS_mxu_tile := $(CHECK_TILE_RESULTS)
+CHECK_RESULTS_mxu_top := $(CHECK_TOP_RESULTS)
+
+# $(call spares_check,level,database,stage)
+spares_check = mkdir -p $(CHECK_BUILD) && \
+	SPARES_DB=$(2) SPARES_GROUPS=$(SPARES_GROUPS_$(1)) SPARES_STAGE=$(3) \
+	SPARES_REPORT=$(CHECK_BUILD)/spares_$(1)_$(3).txt $(PNR_EXE) -no_init -exit checks/spares.tcl \
+	> $(CHECK_BUILD)/spares_$(1)_$(3).log 2>&1; status=$$?; \
+	cat $(CHECK_BUILD)/spares_$(1)_$(3).txt 2>/dev/null || tail -5 $(CHECK_BUILD)/spares_$(1)_$(3).log; \
+	test $$status -eq 0 && grep -q '^SPARES PASS' $(CHECK_BUILD)/spares_$(1)_$(3).txt
+
+.PHONY: spares-check spares-check-tile-placed
+spares-check:
+	@status=0; \
+	for level in mxu_tile mxu_top; do echo "$$level:"; \
+	  $(MAKE) --no-print-directory -f checks/checks.mk spares-level SPARES_LEVEL=$$level || status=1; done; \
+	exit $$status
+
+.PHONY: spares-level
+spares-level:
+	@$(call spares_check,$(SPARES_LEVEL),$(CHECK_RESULTS_$(SPARES_LEVEL))/6_final.odb,final)
+
+spares-check-tile-placed: $(CHECK_TILE_RESULTS)/3_place.odb
+	@$(call spares_check,mxu_tile,$<,placed)
+
+# SPARE REACH TRIAL
+# A metal-only change on a copy of each level's routed database
+# (flow/spare_trial.tcl): every spare output gets a wire, and the router
+# must end clean. Nothing of it reaches the design.
+SPARES_LAYERS_mxu_tile := M2-M6
+SPARES_LAYERS_mxu_top := M2-M7
+
+.PHONY: spare-trial spare-trial-level
+spare-trial:
+	@status=0; \
+	for level in mxu_tile mxu_top; do echo "$$level:"; \
+	  $(MAKE) --no-print-directory -f checks/checks.mk spare-trial-level SPARES_LEVEL=$$level || status=1; done; \
+	exit $$status
+
+spare-trial-level:
+	@mkdir -p $(CHECK_BUILD)/trial
+	@$(call pnr_script,flow/spare_trial.tcl,$(CHECK_BUILD)/trial/$(SPARES_LEVEL).log, \
+		TRIAL_DB=$(CHECK_RESULTS_$(SPARES_LEVEL))/6_final.odb TRIAL_LAYERS=$(SPARES_LAYERS_$(SPARES_LEVEL)) \
+		TRIAL_REPORT=$(CHECK_BUILD)/trial/$(SPARES_LEVEL).txt TRIAL_DRC=$(CHECK_BUILD)/trial/$(SPARES_LEVEL).drc); \
+	status=$$?; cat $(CHECK_BUILD)/trial/$(SPARES_LEVEL).txt 2>/dev/null; exit $$status

@@ -400,7 +400,114 @@ carry power, fed as bump points on M9 at a regular pitch. With the tile of
 Clock. A trunk from the southeast clock pin along the south strip and up the
 central channel to the centre of the sixteen tile clock pins, on M6 and M7 at
 double width and spacing, then an H-tree to the tile clock pins, and branches
-to the strips balanced against the tile's internal latency.
+to the strips balanced against the tile's internal latency. The H-tree starts
+at a buffer at its centre, so that every tile clock pin is equally far from
+it, and its buffers are fixed where the tree puts them.
+
+Spare cells
+~~~~~~~~~~~
+
+A chip carries 8,192 tiles, so a function fix found once the base layers are
+fixed has to be made in metal alone. Each level therefore carries groups of
+spare cells, placed and fixed before global placement.
+
+What a late change touches. In the tile: the control bundle's decode, the
+stage tags, the drain register and its gate, and the clock-gate enables. In
+the top: the sequencer, the ingress controls and readys, the credit counter,
+the drain selects, the ring node and the reset pipeline. Such a fix is a few
+gates of decode or enable logic, now and then a register (a flag held or
+delayed by a cycle), a multiplexer in a select path, or a buffer to carry a
+signal further.
+
+Group. Each group holds 19 LVT cells, all of kinds that the flow itself uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - for
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - two-input logic of both polarities
+   * - ``and2``, ``or2``
+     - AND2x2, OR2x2
+     - 1 each
+     - the same without an inversion
+   * - ``inv``
+     - INVx2
+     - 2
+     - inversions, a register's true output
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - and-or-invert and or-and-invert decode
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - with one inverter a two-input multiplexer, which the library lacks
+   * - ``xor2``
+     - XOR2x2
+     - 1
+     - compare and parity
+   * - ``buf``
+     - BUFx8
+     - 1
+     - a strong buffer for a long or heavy net
+   * - ``reg``
+     - SDFHx1
+     - 2
+     - registers of the design's own scan type
+   * - ``tie``
+     - TIELOx1
+     - 2
+     - tie-low cells that hold the others' inputs
+
+A group is 2.45 um2 in two rows. Names: ``spare_gNN_<kind>_<k>``, the tie
+cells ``spare_gNN_tie_<k>`` with nets ``spare_gNN_tie_<k>_net``, so that a
+change script finds a kind with ``get_cells spare_g*_<kind>_*`` and picks the
+group nearest its logic.
+
+Where. Tile: 16 groups on a 4 by 4 grid over the core, one every 19 um, since
+the bundle decode, the tags and the clock gates are spread over the tile with
+the lanes that they drive; no cell is more than about 14 um from a group.
+Top: 20 groups, all in the strips, where all its logic lies: three in the
+sequencer corner (inside the sequencer's region), one beside each tile row
+in the west strip (A ingress and control launch) and in the east strip (drain
+capture and selects) with a fifth there at mid-height by the result
+registers, and one beside each tile column in the north strip (B ingress and
+credit counter) and in the south strip (ring node, resets, clock entry).
+None lies in a channel between tile rows or in a launch region.
+
+Count. The tile carries 304 spare cells and the top 380, each about 1.4% of
+its level's cells; the figures of the release stand in the README.
+
+How they are held. Gate inputs and register D pins are on their group's
+tie-low nets and gate outputs are unconnected. Every spare is fixed in place
+and dont_touch, the registers from the clock-tree stage on, because the tree
+builder must connect their clock pins. No repair resizes, moves or removes
+them.
+
+Registers. Each spare register is on the clock tree and on a scan chain:
+its clock pin is on the ungated clock when the tree is built, so that the
+tree builder clocks it from the nearest leaf, SE is on ``scan_en``, and the
+chain stitching takes it by place like every other register. A metal-only
+change cannot add a balanced clock branch without new cells, while a spare
+already on a leaf has its latency and hold timed by sign-off now. On a chain,
+the register is tested in shift before and after it is used, and the chains'
+lengths and lists do not change when it is. A change that uses one rewires D
+from the tie net to the new logic and takes the output from QN, which goes
+on feeding the chain, through a spare inverter where it needs the true
+value; it keeps SI, SE and CLK as they are. A register that must hold its
+value is built with the group's AO22 and an inverter as a multiplexer from
+QN back to D. The cost is 32 (tile) and 40 (top) more clock sinks and chain
+stages.
+
+Gates. A change that uses a spare gate takes its inputs off the tie net,
+joins them and its output to the new nets, and routes them; the gates' pins
+are on M1, which the router reaches from M2 and above.
 
 Budgets
 -------

@@ -42,6 +42,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/global_place_post.tcl
 
+# SPARE CELLS
+# Placed and fixed ahead of global placement (flow/spares.tcl), in LVT.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/spares.tcl
+export SPARE_VT = L
+
 # CLOCK TREE
 # The tree is LVT. Timing repair waits for POST_CTS_TCL, which reads the
 # constraints again against the built tree. The flow has unset SDC_FILE by

@@ -5,6 +5,14 @@
 set ::clock_tree_built 1
 source $::env(TILE_SDC)
 
+# The spare registers are on their leaves now; from here on no repair
+# touches them, as none touches the other spares.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

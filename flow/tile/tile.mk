@@ -65,7 +65,8 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sum
 
 # PLACEMENT
 TILE_PLACE_INPUTS := $(TILE_RESULTS)/2_floorplan.odb $(TILE_CONFIG) \
-	flow/tile/global_place_post.tcl flow/tile/scan_stitch.tcl flow/tile/port_buffers.tcl
+	flow/tile/global_place_post.tcl flow/tile/scan_stitch.tcl flow/tile/port_buffers.tcl \
+	flow/spares.tcl flow/tile/spares.tcl
 
 $(eval $(call tile_stamp,place,$(TILE_PLACE_INPUTS),$(TILE_DONT_USE)))
 

@@ -67,6 +67,67 @@ proc add_buffer {name cell x y input output} {
     return $inst
 }
 
+# The H-tree's buffers are fixed where they are asked for, on the nearest
+# sites that no fixed cell holds, and the legalizer moves other cells out
+# of their way. Left movable, the buffers of tile rows 1 and 2 were pushed
+# up to 50 um along channels that repair buffers had filled, and those
+# rows' clock came 10 to 15 ps late.
+proc fix_on_row {inst x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $dbu)}]
+        if {$x * $dbu >= [$box xMin] && $x * $dbu + $width <= [$box xMax] && ($best eq "" || $distance < $best_distance)} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    set box [$best getBBox]
+    set site [[$best getSite] getWidth]
+    set bottom [$box yMin]
+    set top [$box yMax]
+    set fixed {}
+    foreach other [$block getInsts] {
+        if {[$other isFixed] && $other ne $inst} {
+            set other_box [$other getBBox]
+            if {[$other_box yMin] < $top && $bottom < [$other_box yMax]} {
+                lappend fixed [list [$other_box xMin] [$other_box xMax]]
+            }
+        }
+    }
+    set start [expr {[$box xMin] + round(($x * $dbu - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step < 200} {incr step} {
+        foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+            if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+                continue
+            }
+            set free 1
+            foreach span $fixed {
+                if {[lindex $span 0] < $left + $width && $left < [lindex $span 1]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                $inst setLocation $left $bottom
+                $inst setOrient [$best getOrient]
+                $inst setPlacementStatus FIRM
+                return
+            }
+        }
+    }
+    error "no free site for [$inst getName] near $x $y"
+}
+
+proc add_fixed_buffer {name cell x y input output} {
+    set inst [add_buffer $name $cell $x $y $input $output]
+    fix_on_row $inst $x $y
+    return $inst
+}
+
 # A net never takes the name of a cell, or readers of the SPEF take its
 # inner nodes for pins of that cell.
 proc add_net {name} {
@@ -112,7 +173,7 @@ set previous $clock_net
 set trunk_nets {}
 foreach {index x} [list 0 [expr {$pin_x - 3.0}] 1 $center_x] {
     set net [add_net clock_trunk_$index]
-    add_buffer clock_trunk_$index $trunk_cell $x $trunk_y $previous $net
+    add_fixed_buffer clock_trunk_$index $trunk_cell $x $trunk_y $previous $net
     lappend trunk_nets $net
     set previous $net
 }
@@ -125,23 +186,33 @@ foreach term $sinks {
 set trunk_end $previous
 
 # H-TREE
-# The trunk runs straight up the central channel past the centre of the
-# tile clock pins to two spine buffers, in the channels on either side of
-# the centre. Each feeds the row buffers of two tile rows, and each row
-# buffer the two pair buffers of its row, which sit midway between two
-# tile clock pins.
+# The trunk runs straight up the central channel to a centre buffer in the
+# channel at the middle of the tile clock pins. It feeds two spine buffers,
+# one tile pitch to either side, each the row buffers of two tile rows, and
+# each row buffer the two pair buffers of its row, which sit midway between
+# two tile clock pins. The tile pins are then all as far from the centre
+# but for one tile pitch: a spine stands in the channel of the nearer of its
+# two rows, so the further row's buffer hangs 85 um of wire further on, and
+# its tile pins see the clock some 12 ps later at SS. A
+# buffer ahead of the nearer row's buffer, the least delay the library
+# offers, overshot that by 10 ps. With the spines on the trunk itself, the
+# northern spine sat 170 um further along it than the southern one, and
+# tile rows 0 and 1 were clocked some 30 ps after rows 2 and 3.
 set tree_nets $trunk_nets
+set center_net [add_net clock_center]
+add_fixed_buffer clock_center $trunk_cell $center_x [lindex $below 2] $trunk_end $center_net
+lappend tree_nets $center_net
 foreach {side first} {south 0 north 2} {
     set spine_net [add_net clock_spine_$side]
-    add_buffer clock_spine_$side $trunk_cell $center_x [lindex $below [expr {$first + 1}]] $trunk_end $spine_net
+    add_fixed_buffer clock_spine_$side $trunk_cell $center_x [lindex $below [expr {$first + 1}]] $center_net $spine_net
     lappend tree_nets $spine_net
     foreach row [list $first [expr {$first + 1}]] {
         set row_net [add_net clock_row_$row]
-        add_buffer clock_row_$row $trunk_cell [expr {$center_x + 2.0}] [lindex $below $row] $spine_net $row_net
+        add_fixed_buffer clock_row_$row $trunk_cell [expr {$center_x + 2.0}] [lindex $below $row] $spine_net $row_net
         lappend tree_nets $row_net
         foreach {pair x} [list west $west_pair_x east $east_pair_x] {
             set pair_net [add_net clock_pair_${row}_$pair]
-            add_buffer clock_pair_${row}_$pair $branch_cell $x [lindex $below $row] $row_net $pair_net
+            add_fixed_buffer clock_pair_${row}_$pair $branch_cell $x [lindex $below $row] $row_net $pair_net
             lappend tree_nets $pair_net
             foreach term $tile_pins {
                 lassign [term_center $term] tx ty
@@ -170,7 +241,7 @@ set core_left [micron [$core xMin]]
 set core_right [micron [$core xMax]]
 set core_top [micron [$core yMax]]
 set hub_net [add_net clock_strip_hub]
-add_buffer clock_strip_hub $trunk_cell [expr {$center_x - 2.0}] [lindex $below 2] $trunk_end $hub_net
+add_fixed_buffer clock_strip_hub $trunk_cell [expr {$center_x - 2.0}] [lindex $below 2] $trunk_end $hub_net
 lappend tree_nets $hub_net
 
 set roots [dict create \

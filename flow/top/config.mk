@@ -75,6 +75,11 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
+
+# SPARE CELLS
+# Placed and fixed ahead of global placement (flow/spares.tcl), in LVT.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/spares.tcl
+export SPARE_VT = L
 export SETUP_SLACK_MARGIN = 0
 
 # Hold is repaired after the tree, after global routing and on the routed

@@ -90,7 +90,7 @@ proc branch_latency {branch} {
 # gate
 set block [ord::get_db_block]
 set branches tiles
-set roots(tiles) {{clock_spine_south A} {clock_spine_north A}}
+set roots(tiles) {{clock_center A}}
 set top_clock(pins,tiles) $top_clock(tile_pins)
 foreach strip $top_clock(strips) {
     lappend branches $strip
@@ -112,8 +112,9 @@ proc latest {members} {
 
 # Each root of a branch gets a pad of its own beside it. A pad that would
 # leave the branch further past the target than it was short of it is
-# taken out again. One pad for both tile spines, midway between them,
-# drove 170 um of wide wire and added 60 ps at a step.
+# taken out again. The tiles' pad drives only the H-tree's centre buffer
+# beside it; one for both spines, midway between them, once drove 170 um of
+# wide wire and added 60 ps at a step.
 proc root_pin {root} {
     [[ord::get_db_block] findInst [lindex $root 0]] findITerm [lindex $root 1]
 }
@@ -202,6 +203,14 @@ foreach net [$block getNets] {
 }
 
 source [file join [file dirname [info script]] scan_order.tcl]
+
+# The spare registers are on their leaves and chains now; from here on no
+# repair touches them, as none touches the other spares.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # PORT BUDGETS AFTER THE TREE
 # The constraints are read again with the tree built, so that port delays

@@ -88,7 +88,8 @@ $(TOP_BUILD)/$(TOP)_floorplan.def: $(TOP_RESULTS)/2_floorplan.odb flow/top/repor
 
 # PLACEMENT
 $(TOP_RESULTS)/3_place.odb: private THREADS = $(TOP_THREADS)
-$(eval $(call top_stamp,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/top/global_place_post.tcl flow/top/scan_stitch.tcl,$(TOP_DONT_USE)))
+$(eval $(call top_stamp,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/top/global_place_post.tcl flow/top/scan_stitch.tcl \
+	flow/spares.tcl flow/top/spares.tcl,$(TOP_DONT_USE)))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sum
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-place,$(TOP_BUILD)/place.log)

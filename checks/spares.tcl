@@ -1,0 +1,239 @@
+# SPARE CELL CHECK
+# Reads a level's database and checks its spare cells against the plan in
+# the specification (section "Spare cells"):
+#   - SPARES_GROUPS groups, each with the full mix of gates, registers and
+#     tie cells, under the names spare_gNN_<kind>_<k>;
+#   - every spare fixed in place and dont_touch (registers from the tree
+#     stage on: SPARES_STAGE = placed leaves them out);
+#   - every gate input and register D on its group's tie-low net, no gate
+#     output loaded;
+#   - every register clocked from the clock port through buffers only, its
+#     SE on scan_en, and on a scan chain: SI from a register or scan_in, QN
+#     into a register's SI or scan_out, through buffers only.
+# It prints the figures (count, area, utilization with and without the
+# spares) into SPARES_REPORT and ends with SPARES PASS or SPARES FAIL.
+
+read_db $::env(SPARES_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set expected_groups $::env(SPARES_GROUPS)
+set stage $::env(SPARES_STAGE)
+set report [open $::env(SPARES_REPORT) w]
+set failures 0
+
+proc fail {text} {
+    global failures report
+    incr failures
+    if {$failures <= 20} {
+        puts $report "FAIL $text"
+        puts "FAIL $text"
+    }
+}
+
+set mix {nand2 2 nor2 2 and2 1 or2 1 inv 2 aoi21 1 oai21 1 aoi22 1 oai22 1 ao22 1 xor2 1 buf 1 reg 2 tie 2}
+set per_group 0
+foreach {kind count} $mix {
+    incr per_group $count
+}
+
+# The driver of a net through buffers and inverters: returns {kind name},
+# kind being port, register, tie, other or none.
+proc source_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return {none {}}
+        }
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                return [list port [$port getName]]
+            }
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {none {}}
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return [list register [$driver getName]]
+        }
+        if {[string match TIELO* $master]} {
+            return [list tie [$driver getName]]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return [list other [$driver getName]]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {none {}}
+}
+
+# The loads of a net through buffers: a list of {kind name}, kind being
+# scan_in (a register's SI), port, or other.
+proc loads_of {net} {
+    set loads {}
+    if {$net eq "NULL"} {
+        return $loads
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "OUTPUT"} {
+            lappend loads [list port [$port getName]]
+        }
+    }
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$term getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+            lappend loads [list scan_in [$inst getName]]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            lappend loads {*}[loads_of [[$inst findITerm Y] getNet]]
+        } else {
+            lappend loads [list other [$inst getName]/$pin]
+        }
+    }
+    return $loads
+}
+
+# GROUPS
+array set found {}
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    if {![regexp {^spare_g(\d+)_([a-z0-9]+)_(\d+)$} $name -> group kind k]} {
+        fail "$name does not follow the names spare_gNN_<kind>_<k>"
+        continue
+    }
+    lappend found($group,$kind) $inst
+    incr spare_count
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {![$inst isFixed]} {
+        fail "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {![$inst isDoNotTouch] && ($kind ne "reg" || $stage ne "placed")} {
+        fail "$name is not dont_touch"
+    }
+}
+
+set groups [lsort -unique [lmap key [array names found] {lindex [split $key ,] 0}]]
+if {[llength $groups] != $expected_groups} {
+    fail "[llength $groups] spare groups, the plan has $expected_groups"
+}
+foreach group $groups {
+    foreach {kind count} $mix {
+        set have [expr {[info exists found($group,$kind)] ? [llength $found($group,$kind)] : 0}]
+        if {$have != $count} {
+            fail "group $group has $have $kind, the plan has $count"
+        }
+    }
+}
+
+# CONNECTIONS
+set clock_port clk
+set registers 0
+set on_chain 0
+foreach key [array names found] {
+    lassign [split $key ,] group kind
+    foreach inst $found($key) {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$kind eq "tie"} {
+            if {![string match TIELO* $master]} {
+                fail "$name is $master, not a tie-low cell"
+            }
+            continue
+        }
+        if {$kind eq "reg"} {
+            incr registers
+            if {![string match SDFH* $master]} {
+                fail "$name is $master, not the design's scan register"
+                continue
+            }
+            lassign [source_of [[$inst findITerm D] getNet]] source driver
+            if {$source ne "tie" || ![string match spare_g${group}_tie_* $driver]} {
+                fail "$name/D is not on its group's tie net ($source $driver)"
+            }
+            lassign [source_of [[$inst findITerm CLK] getNet]] source driver
+            if {$source ne "port" || $driver ne $clock_port} {
+                fail "$name/CLK is not clocked from $clock_port through buffers ($source $driver)"
+            }
+            lassign [source_of [[$inst findITerm SE] getNet]] source driver
+            if {$source ne "port" || $driver ne "scan_en"} {
+                fail "$name/SE is not on scan_en ($source $driver)"
+            }
+            lassign [source_of [[$inst findITerm SI] getNet]] source driver
+            set chained [expr {$source eq "register" || ($source eq "port" && [string match scan_in* $driver])}]
+            set loads [loads_of [[$inst findITerm QN] getNet]]
+            set next 0
+            foreach load $loads {
+                if {[lindex $load 0] eq "scan_in" || ([lindex $load 0] eq "port" && [string match scan_out* [lindex $load 1]])} {
+                    incr next
+                }
+            }
+            if {!$chained || $next != 1} {
+                fail "$name is not on a scan chain (SI from $source $driver, QN to [llength $loads] loads)"
+            } else {
+                incr on_chain
+            }
+            continue
+        }
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal]} {
+                lassign [source_of [$term getNet]] source driver
+                if {$source ne "tie" || ![string match spare_g${group}_tie_* $driver]} {
+                    fail "$name/[[$term getMTerm] getName] is not on its group's tie net ($source $driver)"
+                }
+            } elseif {[$term isOutputSignal]} {
+                set net [$term getNet]
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    fail "$name/[[$term getMTerm] getName] drives a load"
+                }
+            }
+        }
+    }
+}
+
+# FIGURES
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set cell_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set core_area [expr {$core_area - $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+}
+
+puts $report [format "spare_groups %d" [llength $groups]]
+puts $report [format "spare_cells %d of %d cells (%.2f%%)" $spare_count $cell_count [expr {100.0 * $spare_count / $cell_count}]]
+puts $report [format "spare_registers %d, on scan chains %d" $registers $on_chain]
+puts $report [format "spare_area_um2 %.1f" $spare_area]
+puts $report [format "utilization_pct %.2f with spares, %.2f without (cells, tap cells included, over the core less the macros)" \
+    [expr {100.0 * $cell_area / $core_area}] [expr {100.0 * ($cell_area - $spare_area) / $core_area}]]
+set verdict [expr {$failures ? "SPARES FAIL ($failures findings)" : "SPARES PASS"}]
+puts $report $verdict
+close $report
+puts $verdict
+if {$failures} {
+    exit 1
+}

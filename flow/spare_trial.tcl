@@ -1,0 +1,112 @@
+# SPARE REACH TRIAL
+# A metal-only change tried on a copy of a level's routed database, to show
+# that the router reaches every spare cell's pins from M2 and above. The
+# tie nets already route to every spare input. Here, in each group, every
+# gate's output takes over one input of the next gate of the group, from
+# that gate's tie net, and the last gate's output takes over the D pin of
+# the group's first register: every spare output pin gets a wire. Only the
+# touched nets are routed again, by incremental global routing and detailed
+# routing. The trial passes when the router ends with no violation and
+# every new net is routed. Nothing of it goes into the design.
+#
+#   TRIAL_DB      routed database (6_final.odb)
+#   TRIAL_REPORT  report file
+#   TRIAL_DRC     the router's violation report
+
+read_db $::env(TRIAL_DB)
+set block [ord::get_db_block]
+set report [open $::env(TRIAL_REPORT) w]
+
+set_routing_layers -signal $::env(TRIAL_LAYERS)
+global_route -start_incremental
+
+set touched {}
+set new_nets {}
+set groups [lsort -unique [lmap inst [get_cells spare_g*] {
+    regsub {^(spare_g\d+)_.*} [get_full_name $inst] {\1}
+}]]
+foreach group $groups {
+    set gates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match ${group}_* $name] && ![regexp {_(tie|reg)_\d+$} $name]} {
+            lappend gates $inst
+        }
+    }
+    set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+    lappend gates [$block findInst ${group}_reg_0]
+    for {set k 0} {$k < [llength $gates] - 1} {incr k} {
+        set driver [lindex $gates $k]
+        set load [lindex $gates [expr {$k + 1}]]
+        set output ""
+        foreach term [$driver getITerms] {
+            if {[$term isOutputSignal]} {
+                set output $term
+            }
+        }
+        set input ""
+        foreach term [$load getITerms] {
+            if {[$term isInputSignal] && [string match ${group}_tie_* [[$term getNet] getName]]} {
+                set input $term
+                break
+            }
+        }
+        if {$output eq "" || $input eq ""} {
+            puts $report "FAIL [$driver getName] to [$load getName]: no free output or tied input"
+            continue
+        }
+        foreach inst [list $driver $load] {
+            $inst setDoNotTouch 0
+        }
+        set tie_net [$input getNet]
+        $tie_net setDoNotTouch 0
+        $input disconnect
+        set net [odb::dbNet_create $block trial_[$driver getName]]
+        $output connect $net
+        $input connect $net
+        lappend new_nets $net
+        lappend touched $tie_net
+    }
+}
+
+foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(TRIAL_DRC) -bottom_routing_layer M2 -top_routing_layer [lindex [split $::env(TRIAL_LAYERS) -] 1] \
+    -verbose 0
+
+set unrouted 0
+foreach net [concat $new_nets [lsort -unique $touched]] {
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+        puts $report "FAIL [$net getName] has no wire"
+    }
+}
+set violations 0
+if {[file exists $::env(TRIAL_DRC)]} {
+    set file [open $::env(TRIAL_DRC)]
+    foreach line [split [read $file] \n] {
+        if {[string match violation* [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $file
+} else {
+    puts $report "FAIL no violation report from the router"
+    incr violations
+}
+puts $report "groups [llength $groups]"
+puts $report "new nets [llength $new_nets], tie nets rerouted [llength [lsort -unique $touched]]"
+puts $report "unrouted $unrouted"
+puts $report "router violations $violations"
+set verdict [expr {$unrouted == 0 && $violations == 0 && [llength $new_nets] > 0 ? "SPARE TRIAL PASS" : "SPARE TRIAL FAIL"}]
+puts $report $verdict
+close $report
+puts $verdict
+if {$verdict ne "SPARE TRIAL PASS"} {
+    exit 1
+}
