@@ -10,7 +10,7 @@ include checks/checks.mk
 include checks/scan.mk
 include flow/handoff/handoff.mk
 
-.PHONY: all ci check-model function early signoff targets handoff clean
+.PHONY: all ci check-model function early signoff targets route-counts handoff clean
 
 all: handoff
 
@@ -57,7 +57,7 @@ ci:
 ci-lane:
 	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) \
 		TOP_TILE_VIEWS=build/mxu_tile/views check-model function-tile tile-place tile-stage-check tile-check \
-		tile-equiv-placed early top-check
+		spares-check-tile-placed tile-equiv-placed early top-check
 
 # SIGN-OFF
 # Every level from its sources to GDS, the whole sign-off run of the tile and
@@ -66,12 +66,22 @@ signoff:
 	$(MAKE) tile-signoff tile-handoff
 	$(MAKE) top-final
 	$(MAKE) top-signoff
-	$(MAKE) tile-check top-check flat-timing flat-stall-report clock-report scan-shift four-state targets
+	$(MAKE) tile-check top-check flat-timing flat-stall-report clock-report scan-shift four-state targets \
+		spares-check spare-trial route-counts
 
 targets:
 	$(PYTHON) checks/targets.py \
 		--level mxu_tile build/mxu_tile/mxu_tile_final.def build/signoff/mxu_tile/report.json \
 		--level mxu_top build/mxu_top/mxu_top_final.def build/signoff/mxu_top/report.json
+
+# ROUTE COUNTS
+# Each routing stage's detailed-routing passes and the violation count that
+# it ends with, from the stage logs.
+route-counts:
+	@mkdir -p build/checks
+	$(PYTHON) tools/route_counts.py --stage mxu_tile-route build/mxu_tile/route.log \
+		--stage mxu_top-route build/mxu_top/route.log --stage mxu_top-hold-repair build/mxu_top/eco.log \
+		--out build/checks/route_counts.txt
 
 # HAND-OFF
 # The signed-off views of both levels for chip integration, their plain

@@ -26,6 +26,8 @@ HANDOFF_TILE_SIGNOFF ?= build/signoff/mxu_tile
 HANDOFF_TOP_GDS ?= build/mxu_top/mxu_top.gds
 HANDOFF_TOP_DB ?= build/mxu_top/results/asap7/mxu_top/base/6_final.odb
 HANDOFF_TOP_SIGNOFF ?= build/signoff/mxu_top
+HANDOFF_TILE_DEF ?= build/mxu_tile/mxu_tile_final.def
+HANDOFF_TOP_DEF ?= build/mxu_top/mxu_top_final.def
 HANDOFF_TILE_SDC ?= constraints/mxu_tile.sdc
 HANDOFF_TOP_SDC ?= constraints/mxu_top.sdc
 handoff_sdc_source = $(if $(filter top,$(1)),$(HANDOFF_TOP_SDC),$(HANDOFF_TILE_SDC))
@@ -40,9 +42,10 @@ HANDOFF_VIEWS := $(HANDOFF_TILE_COPIES) mxu_tile.gds mxu_top.gds mxu_top.lef mxu
 HANDOFF_SDCS := $(foreach level,tile top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	mxu_$(level)_$(mode)_$(corner).sdc)))
 HANDOFF_SCAN := mxu_tile_scan_chains.txt mxu_top_scan_chains.txt
+HANDOFF_SPARES := mxu_tile_spares.txt mxu_top_spares.txt
 
-.PHONY: handoff-views handoff-sdc handoff-scan handoff-timing handoff-check
-handoff-views handoff-sdc handoff-scan handoff-timing handoff-check: THREADS = $(HANDOFF_THREADS)
+.PHONY: handoff-views handoff-sdc handoff-scan handoff-spares handoff-timing handoff-check
+handoff-views handoff-sdc handoff-scan handoff-spares handoff-timing handoff-check: THREADS = $(HANDOFF_THREADS)
 
 handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
@@ -121,6 +124,19 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_SCAN)) &: $(HANDOFF_WORK)/cells.v flow/handoff
 
 handoff-scan: $(addprefix $(HANDOFF)/,$(HANDOFF_SCAN))
 
+# SPARE CELLS
+# Each level's spare cells with their groups and places, from the routed
+# DEF that its sign-off run read; the manifest checks that it is that DEF.
+$(HANDOFF)/mxu_tile_spares.txt: $(HANDOFF_TILE_DEF) flow/handoff/spare_list.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/spare_list.py --def $< --level mxu_tile --out $@ || { rm -f $@; false; }
+
+$(HANDOFF)/mxu_top_spares.txt: $(HANDOFF_TOP_DEF) flow/handoff/spare_list.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/spare_list.py --def $< --level mxu_top --out $@ || { rm -f $@; false; }
+
+handoff-spares: $(addprefix $(HANDOFF)/,$(HANDOFF_SPARES))
+
 # PLAIN TIMING
 # The top as a chip team times it from the hand-off alone: worst setup at
 # SS and hold at FF, in each mode, once with the tile's timing model, as
@@ -153,14 +169,15 @@ handoff-timing: $(HANDOFF)/handoff_timing.txt
 
 # MANIFEST AND CHECKS
 # Every file with its checksum and the run that made it. The check fails
-# unless each view is one that a passing sign-off run read or wrote, and
-# the top's run read this tile and these constraints.
-HANDOFF_EXPECTED := $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SCAN) handoff_timing.txt
+# unless each view is one that a passing sign-off run read or wrote, the
+# top's run read this tile and these constraints, and each spare list comes
+# from the DEF that its level's run read.
+HANDOFF_EXPECTED := $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SCAN) $(HANDOFF_SPARES) handoff_timing.txt
 HANDOFF_SOURCES := $(foreach name,$(HANDOFF_TILE_COPIES),$(name)=$(HANDOFF_TILE_VIEWS)/$(name)) \
 	mxu_tile.gds=$(HANDOFF_TILE_GDS) mxu_top.gds=$(HANDOFF_TOP_GDS) mxu_top.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.v \
 	$(foreach corner,$(HANDOFF_CORNERS),mxu_top_$(corner).spef=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_corner,$(corner)).spef)
 
-handoff-check: handoff-views handoff-sdc handoff-scan handoff-timing flow/handoff/manifest.py
+handoff-check: handoff-views handoff-sdc handoff-scan handoff-spares handoff-timing flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py --handoff $(HANDOFF) --out $(HANDOFF)/manifest.txt \
 		--top-signoff $(HANDOFF_TOP_SIGNOFF) --tile-signoff $(HANDOFF_TILE_SIGNOFF) \
 		--expect $(HANDOFF_EXPECTED) --source $(HANDOFF_SOURCES) \

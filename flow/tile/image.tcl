@@ -3,8 +3,9 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Flops only, coloured by lane, with the T0 and drain registers apart. The
-# other cells are left out, which keeps the picture small.
+# Flops only, coloured by lane, with the T0 and drain registers apart, and
+# the spare cells. The other cells are left out, which keeps the picture
+# small.
 gui::show {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -15,7 +16,9 @@ gui::show {
 
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[regexp {^g_lane\\\[(\d)\\\]} $name -> lane]} {
+        if {[string match spare_* $name]} {
+            gui::highlight_inst $name 7
+        } elseif {[regexp {^g_lane\\\[(\d)\\\]} $name -> lane]} {
             gui::highlight_inst $name $lane
         } elseif {[string match t0_* $name]} {
             gui::highlight_inst $name 4

@@ -5,7 +5,8 @@ foreach lef $::env(IMAGE_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # PICTURE
-# The top's cells are coloured by the strip they belong to.
+# The top's cells are coloured by the strip they belong to, and the spare
+# cells in a colour of their own.
 gui::show {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -35,7 +36,9 @@ gui::show {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         regexp {^[^.\\\[]+} $name module
-        if {[dict exists $colours $module]} {
+        if {[string match spare_* $name]} {
+            gui::highlight_inst $name 7
+        } elseif {[dict exists $colours $module]} {
             gui::highlight_inst $name [dict get $colours $module]
         }
     }
