@@ -210,10 +210,14 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set cell_area 0.0
 set cell_count 0
+set tap_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller]} {
         continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        incr tap_count
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
@@ -225,7 +229,9 @@ foreach inst [$block getInsts] {
 }
 
 puts $report [format "spare_groups %d" [llength $groups]]
-puts $report [format "spare_cells %d of %d cells (%.2f%%)" $spare_count $cell_count [expr {100.0 * $spare_count / $cell_count}]]
+set logic_count [expr {$cell_count - $tap_count}]
+puts $report [format "spare_cells %d of %d cells without tap cells (%.2f%%)" $spare_count $logic_count \
+    [expr {$logic_count ? 100.0 * $spare_count / $logic_count : 0}]]
 puts $report [format "spare_registers %d, on scan chains %d" $registers $on_chain]
 puts $report [format "spare_area_um2 %.1f" $spare_area]
 puts $report [format "utilization_pct %.2f with spares, %.2f without (cells, tap cells included, over the core less the macros)" \

@@ -6,8 +6,9 @@
 # that gate's tie net, and the last gate's output takes over the D pin of
 # the group's first register: every spare output pin gets a wire. Only the
 # touched nets are routed again, by incremental global routing and detailed
-# routing. The trial passes when the router ends with no violation and
-# every new net is routed. Nothing of it goes into the design.
+# routing. The trial passes when the router ends with no violation, the
+# layout's own checks of rules and wiring find nothing, and every new net is
+# routed. Nothing of it goes into the design.
 #
 #   TRIAL_DB      routed database (6_final.odb)
 #   TRIAL_REPORT  report file
@@ -76,9 +77,37 @@ foreach net [lsort -unique $touched] {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(TRIAL_DRC) -bottom_routing_layer M2 -top_routing_layer [lindex [split $::env(TRIAL_LAYERS) -] 1] \
-    -verbose 0
 
+# The router ends each pass with a check of the whole layout. On the top,
+# port nets near the die's edge that it took up on the way come out open
+# there (about 200 after the first pass), though no edit touched them; the
+# flow's own hold repair met the same and took those edits back. Each pass
+# therefore destroys the wires of every net that the check names and routes
+# them again, up to eight passes.
+set top_layer [lindex [split $::env(TRIAL_LAYERS) -] 1]
+set passes {}
+for {set pass 1} {$pass <= 8} {incr pass} {
+    detailed_route -output_drc $::env(TRIAL_DRC) -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 0
+    set file [open $::env(TRIAL_DRC)]
+    set text [read $file]
+    close $file
+    set named [lsort -unique [regexp -all -inline {net:[^\s]+} $text]]
+    lappend passes "[regexp -all -line {^violation type} $text] on [llength $named] nets"
+    if {[llength $named] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach name $named {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+}
+puts $report "router passes: [join $passes {, }]"
+set wiring_faults [check_wiring]
+drt::check_drc -output_file $::env(TRIAL_DRC).check
 set unrouted 0
 foreach net [concat $new_nets [lsort -unique $touched]] {
     if {[$net getWire] eq "NULL"} {
@@ -87,23 +116,21 @@ foreach net [concat $new_nets [lsort -unique $touched]] {
     }
 }
 set violations 0
-if {[file exists $::env(TRIAL_DRC)]} {
-    set file [open $::env(TRIAL_DRC)]
-    foreach line [split [read $file] \n] {
-        if {[string match violation* [string trim $line]]} {
-            incr violations
-        }
+foreach file [list $::env(TRIAL_DRC) $::env(TRIAL_DRC).check] {
+    if {![file exists $file]} {
+        puts $report "FAIL no violation report $file"
+        incr violations
+        continue
     }
-    close $file
-} else {
-    puts $report "FAIL no violation report from the router"
-    incr violations
+    set stream [open $file]
+    incr violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
 }
 puts $report "groups [llength $groups]"
 puts $report "new nets [llength $new_nets], tie nets rerouted [llength [lsort -unique $touched]]"
 puts $report "unrouted $unrouted"
-puts $report "router violations $violations"
-set verdict [expr {$unrouted == 0 && $violations == 0 && [llength $new_nets] > 0 ? "SPARE TRIAL PASS" : "SPARE TRIAL FAIL"}]
+puts $report "router violations $violations (last pass and check_drc), wiring faults $wiring_faults (check_wiring)"
+set verdict [expr {$unrouted == 0 && $violations == 0 && $wiring_faults == 0 && [llength $new_nets] > 0 ? "SPARE TRIAL PASS" : "SPARE TRIAL FAIL"}]
 puts $report $verdict
 close $report
 puts $verdict

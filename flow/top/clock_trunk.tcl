@@ -295,6 +295,7 @@ set top_clock(columns) $columns
 set groups [dict create]
 set top_clock(gates) {}
 set leaf_nets {}
+set spare_sinks {}
 foreach term $sinks {
     set inst [$term getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -313,10 +314,35 @@ foreach term $sinks {
         lappend leaf_nets [$gated_net getName]
         continue
     }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_sinks $term
+        continue
+    }
     lassign [term_center $term] x y
     set strip [nearest_root $roots $x $y]
     set kind [expr {[input_port_register [$inst getName]] ? "ports" : "registers"}]
     dict lappend groups [list $strip $kind [band $strip $x $y]] $term
+}
+
+# Spare registers join the register branch of their strip whose band lies
+# nearest, and make no branch of their own. Bands of spares alone became
+# eight branches of two registers, each behind a chain of up to six pads,
+# whose clock came some 15 ps later at FF than the balance at SS foresaw:
+# a chain stage into a spare there kept +1.6 ps of hold in sign-off.
+foreach term $spare_sinks {
+    lassign [term_center $term] x y
+    set strip [nearest_root $roots $x $y]
+    set band [band $strip $x $y]
+    set best ""
+    foreach key [dict keys $groups [list * registers *]] {
+        lassign $key other_strip - other_band
+        set cost [expr {($other_strip ne $strip) * 10 + abs($other_band - $band)}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $key
+            set best_cost $cost
+        }
+    }
+    dict lappend groups $best $term
 }
 
 set top_clock(strips) {}
