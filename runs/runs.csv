@@ -29,7 +29,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 011,2026-12-20,50a7db7+,top,final,85.5,0.0,4.0,,,29487,4323.9,16.3,later hold repairs pad only ends under the margin; 8615 hold cells; IR 0.73% VDD 0.87% VSS; flat clock 616 ps at SS
 011,2026-12-20,50a7db7+,top,final,81.2,0.0,4.2,0,0,29193,4289.4,16.1,M7 straps back to 10.8 um; 8451 hold cells; IR 1.04% VDD 1.20% VSS; flat clock 599 ps and skew 89 ps at SS
 011,2026-12-20,50a7db7+,top,signoff,71.7,0.0,0.3,0,0,29193,4289.4,16.1,whole run PASS with --record; drc 0 beyond stock on 267 windows; IR 1.04% VDD 1.20% VSS; hold at FF 0.3 ps
-012,2026-12-20,3b4519d,tile,signoff,11.2,0.0,5.3,0,0,20958,3335.5,57.9,tile rebuilt with supply pins joined after placement; whole run PASS, record within 2%
+012,2026-12-20,3b4519d,tile,signoff,11.2,0.0,5.3,0,0,20958,3335.5,57.9,tile rebuilt with supply pins joined after placement; whole run PASS; record within 2%
 013,2026-12-20,23390b6+,top,cts,43.8,0.0,-4.9,,,25218,3928.2,14.8,launch regions 16 um tall and band branches; gates of tile row 0 still latest at 557.6 ps before balance with 200 A registers of row 0 in the north strip
 013,2026-12-20,23390b6+,top,cts,-2633.2,-3886970.4,-779.2,,,84495,9338.3,35.1,each A slice in a region of its own: the legalizer pushed clock and repair cells out of the west strip; dropped
 013,2026-12-20,23390b6+,top,cts,53.7,0.0,-20.6,,,24930,3905.0,14.7,launch regions 3.7 um tall and no west arm of the sequencer region; launch gates of rows 2 and 3 latest at 535.7 ps with four stray registers at y = 285 um
@@ -45,3 +45,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 016,2026-12-21,23b293f+,top,final,111.1,0.0,10.5,0,,27609,,,input port registers 14 ps early: 7650 hold cells (4637 before input ports); port registers within 29.7 ps of the mean at SS; sign-off slack: hold +7.1 ps setup +109.5 ps
 017,2026-12-21,63f9ed1,tile,signoff,11.2,0.0,5.3,0,0,20958,3335.5,57.9,release run from a clean checkout with --record: SIGNOFF PASS; mutants 100% with the tile bench
 017,2026-12-21,63f9ed1,top,signoff,109.5,0.0,7.1,0,0,27609,4170.1,15.7,release run from a clean checkout with --record: SIGNOFF PASS; IR 1.04% VDD 1.20% VSS; insertion 517.4 ps skew 65.5 ps; latest T0 356.2 ps; port registers within 30.9 ps of the mean; 5409 s for make signoff
+018,2026-12-21,636ad7f+,tile,final,11.5,0.0,1.4,0,,21501,3424.6,58.9,spares in: 16 groups and 304 cells; cells without taps; utilization 58.95% with spares and 58.27% without (spare check)
+018,2026-12-21,636ad7f+,tile,signoff,10.1,0.0,6.1,0,0,21501,3395.7,,whole run against release 1.0's record: SIGNOFF PASS with record 24 of 24; power 14.205 mW
+018,2026-12-21,636ad7f+,top,final,109.3,0.0,11.7,0,,27899,4202.9,15.8,centre buffer and fixed H-tree with spares on the release tile's views; tile pins 286.4 to 299.1 ps; flat insertion 495.6 ps skew 55.7 ps at SS
+018,2026-12-21,636ad7f+,top,final,,,12.1,0,,27927,4238.2,15.9,a buffer ahead of each nearer row: tile pins 297.9 to 310.9 ps; insertion 498.7 ps skew 49.2 ps; not kept
+018,2026-12-21,1d6d341+,top,final,104.9,0.0,11.3,0,,28697,4304.2,16.2,the new tile's views; spare registers on branches of their own: sign-off --only slack hold +1.6 ps into spare_g11_reg_1 and setup +104.5 ps
+018,2026-12-21,7b4453e,top,final,86.8,0.0,12.0,0,,28558,4298.1,16.2,spare registers on their strip's register branch: sign-off --only slack hold +5.6 ps and setup +79.0 ps; flat insertion 492.3 ps skew 48.0 ps at SS
