@@ -330,6 +330,69 @@ The chains were checked by a four-state shift simulation of the routed
 netlists, core chains with ``ring_clk`` stopped and then chain 20 with
 ``clk`` stopped. No test patterns have been generated.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only changes, placed and
+fixed before global placement and kept through every repair. The plan is in
+*Mugwort-MXU specification*, section "Spare cells"; the hand-off lists
+every spare cell with its group, master, place and orientation in
+``mxu_tile_spares.txt`` and ``mxu_top_spares.txt``, made from the routed
+DEF that each level's sign-off run read.
+
+.. list-table:: Spare cells, release 1.1
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - where
+   * - ``mxu_tile`` (in each of the sixteen tiles)
+     - 16
+     - 304, 1.4% of the tile's cells
+     - a 4 by 4 grid over the core, one group every 19 um
+   * - ``mxu_top``
+     - 20
+     - 380, 1.3% of the top's cells
+     - three in the sequencer corner, four in the west strip and five in
+       the east strip (one beside each tile row, and one at mid-height by
+       the result registers), four each in the north and south strips (one
+       beside each tile column)
+
+Each group has two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, two INVx2, an
+AOI21x1, an OAI21x1, an AOI22x1, an OAI22x1, an AO22x1 (with an inverter, a
+two-input multiplexer), an XOR2x2, a BUFx8, two SDFHx1 registers and two
+TIELOx1 cells, all LVT. Cells are named ``spare_gNN_<kind>_<k>`` (kinds
+``nand2``, ``nor2``, ``and2``, ``or2``, ``inv``, ``aoi21``, ``oai21``,
+``aoi22``, ``oai22``, ``ao22``, ``xor2``, ``buf``, ``reg``), the tie cells
+``spare_gNN_tie_<k>`` with nets ``spare_gNN_tie_<k>_net``.
+
+How a change reaches them:
+
+- A gate: take the inputs it needs off the tie net, join them and its
+  output to the new nets. Every spare is dont_touch in the databases;
+  clear that on the cells and tie nets that the change edits.
+- A register: it is already on the ungated clock tree and on a scan chain
+  (``SE`` on ``scan_en``). Rewire ``D`` from the tie net; take the output
+  from ``QN``, which keeps feeding the chain, through a spare inverter where
+  the true value is wanted. Leave ``CLK``, ``SI``, ``SE`` and the chain as
+  they are, so that the chain lists stay true.
+- Routing: incremental global routing, ``dbWire_destroy`` on each edited
+  net, then detailed routing. On the top, the router's check at the end of
+  a pass opens untouched port nets near the die's edge; destroy and route
+  again every net that it names until none is left, then run the wiring and
+  rule checks. ``make spare-trial`` does all this on a copy of each routed
+  layout, wiring every spare output (240 nets in the tile, 300 at the top),
+  and ends with no violation at either level.
+- Sign-off: a change of function is judged against the new RTL's
+  synthesised netlist (``equiv``) and the RTL (``rtl``); ``frozen`` with
+  ``keep = ["base_layers"]`` against the release database confirms that
+  the cells and their places are unchanged.
+
+The spare registers count in the chain lengths below and in the clock
+figures, and sign-off times their shift paths like those of any other
+chain stage.
+
 Power
 -----
 

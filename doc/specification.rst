@@ -481,8 +481,10 @@ registers, and one beside each tile column in the north strip (B ingress and
 credit counter) and in the south strip (ring node, resets, clock entry).
 None lies in a channel between tile rows or in a launch region.
 
-Count. The tile carries 304 spare cells and the top 380, each about 1.4% of
-its level's cells; the figures of the release stand in the README.
+Count. The tile carries 304 spare cells, 1.4% of its cells without taps,
+and the top 380, 1.3% of its own; the figures of the release stand in the
+README. They add 0.7 points to the tile's utilization (58.3% without them,
+59.0% with them, routed).
 
 How they are held. Gate inputs and register D pins are on their group's
 tie-low nets and gate outputs are unconnected. Every spare is fixed in place
