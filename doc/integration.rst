@@ -10,7 +10,7 @@ inside. Ports, registers and the outcome of colliding requests are in
 Hand-off views
 --------------
 
-``make handoff`` gathers every view into ``build/handoff/``. It runs four
+``make handoff`` gathers every view into ``build/handoff/``. It runs five
 targets in turn:
 
 - ``handoff-views`` copies the layouts, abstracts, timing models, netlists
@@ -19,11 +19,13 @@ targets in turn:
   checks that each file is plain SDC.
 - ``handoff-scan`` writes the chain lists of both levels from the routed
   netlists.
+- ``handoff-spares`` writes the spare cell lists of both levels from their
+  routed DEFs.
 - ``handoff-check`` times the top from the hand-off files alone, compares
   the figures with the top's sign-off run, writes the manifest and checks
   it.
 
-.. list-table:: Hand-off of release 1.0 (commit ``63f9ed1``, run 017)
+.. list-table:: Hand-off of release 1.1 (commit ``7b4453e``, run 019)
    :header-rows: 1
 
    * - view
@@ -33,41 +35,46 @@ targets in turn:
    * - layout
      - ``mxu_top.gds`` (tiles merged), ``mxu_tile.gds``
      -
-     - the flow, signed off in run 017
+     - the flow, signed off in run 019
    * - abstract
      - ``mxu_top.lef``, ``mxu_tile.lef``
      -
-     - ``make handoff`` and ``tile-handoff`` from the routed layouts of run 017
+     - ``make handoff`` and ``tile-handoff`` from the routed layouts of run 019
    * - timing model of the tile
      - ``mxu_tile_ss.lib``, ``mxu_tile_tt.lib``, ``mxu_tile_ff.lib``
      - SS, TT, FF
-     - ``tile-handoff`` from the tile's sign-off parasitics of run 017
+     - ``tile-handoff`` from the tile's sign-off parasitics of run 019
    * - routed netlists with scan
      - ``mxu_top.v``, ``mxu_tile.v``
      -
-     - the sign-off runs of run 017
+     - the sign-off runs of run 019
    * - parasitics
      - ``mxu_top_CORNER.spef``, ``mxu_tile_CORNER.spef`` (``ss``, ``tt``,
        ``ff``)
      - SS, TT, FF
-     - the sign-off runs of run 017
+     - the sign-off runs of run 019
    * - constraints
      - ``mxu_top_MODE_CORNER.sdc``, ``mxu_tile_MODE_CORNER.sdc`` (``func``
        or ``shift``, then ``ss``, ``tt`` or ``ff``)
      - func and shift at SS, TT, FF
-     - ``make handoff`` at ``63f9ed1``
+     - ``make handoff`` at ``7b4453e``
    * - scan chains
      - ``mxu_top_scan_chains.txt``, ``mxu_tile_scan_chains.txt``
      -
-     - ``make handoff`` at ``63f9ed1``
+     - ``make handoff`` at ``7b4453e``
+   * - spare cells
+     - ``mxu_top_spares.txt``, ``mxu_tile_spares.txt``
+     -
+     - ``make handoff`` at ``7b4453e``, from the routed DEF that each
+       level's sign-off run read
    * - timing check
      - ``handoff_timing.txt``
      - func and shift at SS and FF
-     - ``make handoff`` at ``63f9ed1``
+     - ``make handoff`` at ``7b4453e``
    * - manifest
      - ``manifest.txt``, with the size and sha256 of each file
      -
-     - ``make handoff`` at ``63f9ed1``
+     - ``make handoff`` at ``7b4453e``
 
 The netlists and parasitics are those that the sign-off run of each level
 extracted from its layout. The tile's timing models were written from the
@@ -83,14 +90,18 @@ names the commit, any file changed against it and both sign-off reports with
 their verdicts. ``handoff-check`` fails, and the manifest ends with the
 reason, when a view was read or written by no passing sign-off run, when the
 top's run merged or read another tile view than the one handed off, or when
-the constraints differ from those that the sign-off runs read.
+the constraints differ from those that the sign-off runs read, or a spare
+list comes from another DEF than its level's sign-off run read.
 
-The release 1.0 hand-off was made by ``make handoff`` after run 017, the
-``make signoff`` of commit ``63f9ed1`` from a clean checkout, in which both
-levels passed sign-off. ``handoff-check`` passed. The figures below come
-from run 017 unless they name another run.
+The release 1.1 hand-off was made by ``make handoff`` after run 019, the
+``make signoff`` of commit ``7b4453e`` from a clean checkout, in which both
+levels passed sign-off. ``handoff-check`` passed. The manifest marks the
+commit ``7b4453e+`` because that run renewed ``runs/signoff.csv``
+(``--record``), the only file that differed. The figures below come from
+run 019 unless they name another run. Release 1.0 (commit ``63f9ed1``,
+run 017) is the previous hand-off.
 
-.. list-table:: Plain timing session on the hand-off files against the top's sign-off, run 017
+.. list-table:: Plain timing session on the hand-off files against the top's sign-off, run 019
    :header-rows: 1
 
    * - mode, corner
@@ -99,27 +110,28 @@ from run 017 unless they name another run.
      - sign-off
    * - func, SS
      - setup
-     - +109.5 ps
-     - +109.5 ps
+     - +79.0 ps
+     - +79.0 ps
    * - func, FF
      - hold
-     - +7.0 ps
-     - +7.1 ps
+     - +5.6 ps
+     - +5.6 ps
    * - shift, SS
      - setup
-     - +230.1 ps
-     - +230.0 ps
+     - +278.4 ps
+     - +278.3 ps
    * - shift, FF
      - hold
-     - +7.0 ps
-     - +7.1 ps
+     - +5.6 ps
+     - +5.6 ps
 
 The session reads the kit's stock clock gate models, which sign-off reads
 with one timing condition removed, and can take another reference register
 at the same mean, so a figure can differ by a few tenths of a ps. With the
 tile's netlist and parasitics in place of its timing model, the session
-gives +18.9 ps of setup at SS and +5.3 ps of hold at FF, both inside a
-tile.
+gives +18.7 ps of setup at SS, inside a tile, and +5.6 ps of hold at FF,
+on a tile's drain output into the top's capture register, the same path as
+with the timing model.
 
 Constraints
 -----------
@@ -141,7 +153,7 @@ with the views of its corner. Object names from synthesis carry ``$``
 substitutes nothing. The tile's files hold the tile's own budgets at its
 pins, which the top meets, and serve to time the tile alone.
 
-.. list-table:: Mean clock arrival at the top's registers, top sign-off, run 017
+.. list-table:: Mean clock arrival at the top's registers, top sign-off, run 019
    :header-rows: 1
 
    * - clock
@@ -149,16 +161,16 @@ pins, which the top meets, and serve to time the tile alone.
      - TT
      - FF
    * - ``clk``
-     - 455.5 ps
-     - 358.4 ps
-     - 302.7 ps
+     - 447.7 ps
+     - 349.2 ps
+     - 293.2 ps
    * - ``ring_clk``
-     - 248.2 ps
-     - 188.3 ps
-     - 153.8 ps
+     - 219.5 ps
+     - 163.5 ps
+     - 131.4 ps
 
 The input port registers are clocked about 14 ps ahead of the other
-registers at SS, and stand within 30.9 ps of the mean at every corner.
+registers at SS, and stand within 28.1 ps of the mean at every corner.
 
 .. list-table:: Port budgets, maximum delay from that mean
    :header-rows: 1
@@ -215,7 +227,7 @@ Clock
 (x = 351.71 um), where the cluster's clock spine ends. ``ring_clk`` is on
 M5 at the south edge at x = 21.08 um.
 
-.. list-table:: Insertion delay of ``clk``, flat over every register of both levels, run 017
+.. list-table:: Insertion delay of ``clk``, flat over every register of both levels, run 019
    :header-rows: 1
 
    * - corner
@@ -223,19 +235,21 @@ M5 at the south edge at x = 21.08 um.
      - skew
      - with the sign-off parasitics (hand-off session)
    * - SS
-     - 517.4 ps
-     - 65.5 ps
-     - 516.4 ps, 62.9 ps
+     - 492.3 ps
+     - 48.0 ps
+     - 502.0 ps, 53.4 ps
    * - FF
-     - 341.7 ps
-     - 47.1 ps
-     - 345.4 ps, 49.7 ps
+     - 327.6 ps
+     - 40.0 ps
+     - 336.4 ps, 43.0 ps
 
 The specification allows 600 ps of insertion and 100 ps of skew at SS, skew
 being the spread of the late arrivals. With the early derate on the
-earliest register and the late one on the latest, the spread reads 122.8 ps
-at SS. The tiles' clock pins see 288 to 327 ps of the insertion at SS, and
-each tile adds about 190 ps from its pin to its registers.
+earliest register and the late one on the latest, the spread reads 105.4 ps
+at SS. The tiles' clock pins see 285.5 to 302.1 ps of the insertion at SS,
+tile rows 1 and 3 about 13 ps after rows 0 and 2, and each tile adds about
+188 ps from its pin to its registers. The H-tree's buffers are fixed; a
+metal-only change leaves the tree as it is.
 
 Resets
 ------
@@ -296,7 +310,7 @@ Scan is full scan with synchronous resets. ``scan_en`` at 1 selects shift on
 every flop and opens every clock gate. Shift runs at 100 MHz on both clocks
 with the 4.0 ns port budgets above. In func ``scan_en`` must be held at 0.
 
-.. list-table:: Chains of the top, hand-off of run 017
+.. list-table:: Chains of the top, hand-off of run 019
    :header-rows: 1
 
    * - chains
@@ -307,17 +321,18 @@ with the 4.0 ns port budgets above. In func ``scan_en`` must be held at 0.
      - ``clk``
      - chain ``c mod 4`` of the four tiles of tile column ``c div 4``, north
        to south
-     - 3,996 flops for chains 0, 4, 8 and 12, 4,000 for the others
+     - 4,028 flops for chains 0, 4, 8 and 12, 4,032 for the others
    * - 16 to 19
      - ``clk``
      - the top's core registers
-     - 1,522, 1,522, 1,522 and 1,520 flops
+     - 1,532, 1,532, 1,532 and 1,530 flops
    * - 20
      - ``ring_clk``
      - the ring registers
      - 154 flops
 
-The 21 chains hold all 70,224 flops of the unit. ASAP7 scan flops pass on
+The 21 chains hold all 70,776 flops of the unit, the 552 spare registers
+(32 in each tile, 40 at the top) among them. ASAP7 scan flops pass on
 their inverted output, and every chain of the top has an even number of
 inversions, so data shifts out uninverted. ``mxu_top_scan_chains.txt``
 lists, for each chain, its ports, clock, length and inversions, and then
@@ -414,9 +429,9 @@ staggered by 21 um:
      - 64, an 8 by 8 array
      - (33.08, 33.0) um to (327.08, 327.0) um
 
-The top's sign-off run gives 239.4 mW on the workload bench at TT and
-0.70 V, of which 223.9 mW is the sixteen tiles at 13.99 mW each. That is
-about 342 mA in each supply, 4.2 mA for each VDD point and 5.3 mA for each
+The top's sign-off run gives 243.2 mW on the workload bench at TT and
+0.70 V, of which 227.3 mW is the sixteen tiles at 14.20 mW each. That is
+about 347 mA in each supply, 4.3 mA for each VDD point and 5.4 mA for each
 VSS point on average.
 
 .. list-table:: Static IR drop, budget and sign-off figure
@@ -428,16 +443,16 @@ VSS point on average.
      - run
    * - tile
      - 1%
-     - 0.28%
-     - run 017
+     - 0.29%
+     - run 019
    * - top, with each tile at its own run's power
      - 2%
-     - 1.04% VDD, 1.20% VSS
-     - run 017
+     - 1.06% VDD, 1.22% VSS
+     - run 019
    * - both together
      - 3%
-     - 1.49%
-     - run 017
+     - 1.51%
+     - run 019
 
 The worst points lie in the west tiles of the lower two tile rows, tile
 (2, 0) for VDD and tile (3, 0) for VSS.
@@ -447,10 +462,15 @@ Open items and thin margins
 
 Nothing is pending. The thinnest margins are these:
 
-- Hold at FF: +5.3 ps inside the tile, +7.1 ps at the top (input ports of
-  the A stream), +5.9 ps in flat timing of both levels.
-- The tile clock pins of tile rows 0 and 1 arrive about 30 ps after those of
-  rows 2 and 3. The skew of 65.5 ps includes it.
+- Hold at FF: +6.1 ps inside the tile, +5.6 ps at the top (a tile's drain
+  output into a capture register), +6.2 ps in flat timing of both levels
+  (+5.6 ps with the sign-off parasitics).
+- The tile clock pins of tile rows 1 and 3 arrive about 13 ps after those of
+  rows 0 and 2, by the H-tree's construction. The skew of 48.0 ps includes
+  it.
+- A metal-only change at the top has to route again, until none is left,
+  the port nets that the router opens near the die's edge at the end of a
+  pass (section "Spare cells").
 - The hand-off constraints hold one reference register for each corner. A
   chip flow that loads several corners in one session should take the file
   of each corner in a session of its own, since a reference register

@@ -51,3 +51,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 018,2026-12-21,636ad7f+,top,final,,,12.1,0,,27927,4238.2,15.9,a buffer ahead of each nearer row: tile pins 297.9 to 310.9 ps; insertion 498.7 ps skew 49.2 ps; not kept
 018,2026-12-21,1d6d341+,top,final,104.9,0.0,11.3,0,,28697,4304.2,16.2,the new tile's views; spare registers on branches of their own: sign-off --only slack hold +1.6 ps into spare_g11_reg_1 and setup +104.5 ps
 018,2026-12-21,7b4453e,top,final,86.8,0.0,12.0,0,,28558,4298.1,16.2,spare registers on their strip's register branch: sign-off --only slack hold +5.6 ps and setup +79.0 ps; flat insertion 492.3 ps skew 48.0 ps at SS
+019,2026-12-21,7b4453e,tile,signoff,10.1,0.0,6.1,0,0,21501,3395.7,58.9,release 1.1 run from a clean checkout with --record: SIGNOFF PASS; spares 304 cells in 16 groups; power 14.20 mW; IR 0.29%
+019,2026-12-21,7b4453e,top,signoff,79.0,0.0,5.6,0,0,28558,4298.1,,release 1.1 run from a clean checkout with --record: SIGNOFF PASS; spares 380 cells in 20 groups; IR 1.06% VDD 1.22% VSS; insertion 492.3 ps skew 48.0 ps; latest T0 336.6 ps; port registers within 28.1 ps of the mean; 5540 s for make signoff
