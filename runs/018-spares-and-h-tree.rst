@@ -171,9 +171,16 @@ setup at SS +79.0 ps, against +7.1 and +109.5 ps in release 1.0 and
 own). The worst setup path is now the drain chain from tile (0, 0) through
 the three tiles east of it into ``u_drain.capture0[46]``, with eight repair
 buffers between the tiles. Both builds balanced the capture gate's branch
-to the same target (460 ps at SS, the tiles' branch); what moved this path
-by 25 ps between them was not traced. The margin stays at 9.5% of the
-period.
+to the same target (460 ps at SS, the tiles' branch). The build before was
+made again from commit ``1d6d341`` in a scratch folder (the same DEF flow,
+the release tile's views) and the path timed in both with the flow's
+parasitics at SS: the launch and capture clocks differ by under 7 ps, and
+the data path is 110 ps longer in the final build (1,121.3 against
+1,010.8 ps), where timing repair buffered the wires between the tiles with
+pairs of LVT BUFx2 (31 to 39 ps each) instead of SLVT BUFx3 and BUFx4f (24
+to 32 ps). Repair does not revisit a path that meets timing, and in the
+build before this one had 189.9 ps of flow slack. The margin stays at 9.5%
+of the period.
 
 Other own checks on the final layout (working tree at ``7b4453e``, flow
 results, not sign-off's extraction): flat timing SS setup +11.5 ps, FF hold
