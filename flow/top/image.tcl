@@ -42,5 +42,9 @@ gui::show {
             gui::highlight_inst $name [dict get $colours $module]
         }
     }
-    save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+    if {[info exists ::env(IMAGE_AREA)]} {
+        save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+    } else {
+        save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+    }
 } false
