@@ -494,8 +494,9 @@ them.
 
 Registers. Each spare register is on the clock tree and on a scan chain:
 its clock pin is on the ungated clock when the tree is built, so that the
-tree builder clocks it from the nearest leaf, SE is on ``scan_en``, and the
-chain stitching takes it by place like every other register. A metal-only
+tree builder clocks it from the nearest leaf (at the top, a leaf of the
+register branch of its strip), SE is on ``scan_en``, and the chain
+stitching takes it by place like every other register. A metal-only
 change cannot add a balanced clock branch without new cells, while a spare
 already on a leaf has its latency and hold timed by sign-off now. On a chain,
 the register is tested in shift before and after it is used, and the chains'
