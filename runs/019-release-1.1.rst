@@ -113,6 +113,8 @@ setup slack (+79.0 against +109.5 ps).
 CI: ``.ci/run`` on a clean clone of ``5e4512b`` (the release commit plus
 documents, the tools' notes and run record 018), with an empty HOME,
 passed in 14 minutes 51 s; it ran at low priority beside this run's DRC.
+After the records and pictures of this release, a clean clone of
+``76e3f95`` passed in 13 minutes 22 s.
 
 Not checked: no scan test patterns were generated, and the antenna check
 has nothing to judge on ASAP7.
