@@ -135,5 +135,6 @@ spare-trial-level:
 	@mkdir -p $(CHECK_BUILD)/trial
 	@$(call pnr_script,flow/spare_trial.tcl,$(CHECK_BUILD)/trial/$(SPARES_LEVEL).log, \
 		TRIAL_DB=$(CHECK_RESULTS_$(SPARES_LEVEL))/6_final.odb TRIAL_LAYERS=$(SPARES_LAYERS_$(SPARES_LEVEL)) \
-		TRIAL_REPORT=$(CHECK_BUILD)/trial/$(SPARES_LEVEL).txt TRIAL_DRC=$(CHECK_BUILD)/trial/$(SPARES_LEVEL).drc); \
+		TRIAL_REPORT=$(CHECK_BUILD)/trial/$(SPARES_LEVEL).txt TRIAL_DRC=$(CHECK_BUILD)/trial/$(SPARES_LEVEL).drc \
+		TRIAL_WIRING_CHECK=tools/wiring_check.tcl); \
 	status=$$?; cat $(CHECK_BUILD)/trial/$(SPARES_LEVEL).txt 2>/dev/null; exit $$status

@@ -90,11 +90,12 @@ tie nets already reach every spare input.
   the north edge, opened 24 ``b_data`` nets). Routing again without
   destroying anything did not converge (206, 108, 244), and neither did
   holding the port nets dont_touch (69) or routing them first (213). The
-  flow's own hold repair met the same thing in release 1.0: its log shows
-  ``The route left 193 more violation(s). Round these, 11 cell(s) are put
-  back as they were``. Destroying the wires of every net that the check
-  names and routing them again closed in five passes (213, 166, 55, 2, 0),
-  and check_wiring and check_drc then find nothing. The trial now does
+  flow's own hold repair met the same thing in release 1.0: its log says
+  that the route left 193 more violations and that it put 11 cells back as
+  they were (excerpts in ``tools/logs/018-spare-trial-top.txt``).
+  Destroying the wires of every net that the check names and routing them
+  again closed in five passes (213, 166, 55, 2, 0), and the rule and wiring
+  checks then find nothing. The trial now does
   that, up to eight passes, and a metal-only change at the top has to do
   the same.
 - On release 1.0's tile, which has no spares, the trial fails (``new nets

@@ -72,7 +72,7 @@ The project's own checks in the same run:
        registers on chains
    * - spare trial
      - tile 240 new nets, clean in one pass; top 300 new nets, passes of
-       213, 166, 55, 2 and 0 violations, then check_drc and check_wiring
+       213, 166, 55, 2 and 0 violations, then the rule and wiring checks
        clean
    * - router counts
      - every stage ends at 0 (below)
