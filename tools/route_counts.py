@@ -1,13 +1,8 @@
 #!/usr/bin/env python3
-"""Router violation counts of each routing stage, from the stage logs.
+"""Router violation counts of each routing stage, from laypnr's stage logs.
 
-Reads the logs that the place-and-route tool writes in the detailed
-routing steps (laypnr's detailed_route messages DRT-0194, DRT-0195,
-DRT-0199 and DRT-0198, and the incremental global route's GRT-0752) and
-prints, for each log, every detailed-routing pass with the count after each
-of its iterations, and the count that the stage ends with. A stage passes
-when its last pass ends at zero; a log with no pass, or one that ends
-inside a pass, fails.
+Only a pass's last count is its result: the hold repair's passes can rise
+for one iteration before they end at zero.
 
     route_counts.py --stage NAME LOG [--stage NAME LOG ...] [--out FILE]
 """
