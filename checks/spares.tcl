@@ -1,17 +1,6 @@
 # SPARE CELL CHECK
-# Reads a level's database and checks its spare cells against the plan in
-# the specification (section "Spare cells"):
-#   - SPARES_GROUPS groups, each with the full mix of gates, registers and
-#     tie cells, under the names spare_gNN_<kind>_<k>;
-#   - every spare fixed in place and dont_touch (registers from the tree
-#     stage on: SPARES_STAGE = placed leaves them out);
-#   - every gate input and register D on its group's tie-low net, no gate
-#     output loaded;
-#   - every register clocked from the clock port through buffers only, its
-#     SE on scan_en, and on a scan chain: SI from a register or scan_in, QN
-#     into a register's SI or scan_out, through buffers only.
-# It prints the figures (count, area, utilization with and without the
-# spares) into SPARES_REPORT and ends with SPARES PASS or SPARES FAIL.
+# Registers get dont_touch only once the tree is built, so at placement
+# (SPARES_STAGE = placed) their flag is not judged.
 
 read_db $::env(SPARES_DB)
 set block [ord::get_db_block]
@@ -31,11 +20,6 @@ proc fail {text} {
 }
 
 set mix {nand2 2 nor2 2 and2 1 or2 1 inv 2 aoi21 1 oai21 1 aoi22 1 oai22 1 ao22 1 xor2 1 buf 1 reg 2 tie 2}
-set per_group 0
-foreach {kind count} $mix {
-    incr per_group $count
-}
-
 # The driver of a net through buffers and inverters: returns {kind name},
 # kind being port, register, tie, other or none.
 proc source_of {net} {

@@ -248,7 +248,7 @@ being the spread of the late arrivals. With the early derate on the
 earliest register and the late one on the latest, the spread reads 105.4 ps
 at SS. The tiles' clock pins see 285.5 to 302.1 ps of the insertion at SS,
 tile rows 1 and 3 about 13 ps after rows 0 and 2, and each tile adds about
-188 ps from its pin to its registers. The H-tree's buffers are fixed; a
+188 ps from its pin to its registers. The H-tree's buffers are fixed, and a
 metal-only change leaves the tree as it is.
 
 Resets
@@ -350,7 +350,7 @@ Spare cells
 
 Both levels carry groups of spare cells for metal-only changes, placed and
 fixed before global placement and kept through every repair. The plan is in
-*Mugwort-MXU specification*, section "Spare cells"; the hand-off lists
+*Mugwort-MXU specification*, section "Spare cells". The hand-off lists
 every spare cell with its group, master, place and orientation in
 ``mxu_tile_spares.txt`` and ``mxu_top_spares.txt``, made from the routed
 DEF that each level's sign-off run read.
@@ -385,22 +385,22 @@ TIELOx1 cells, all LVT. Cells are named ``spare_gNN_<kind>_<k>`` (kinds
 How a change reaches them:
 
 - A gate: take the inputs it needs off the tie net, join them and its
-  output to the new nets. Every spare is dont_touch in the databases;
+  output to the new nets. Every spare is dont_touch in the databases, so
   clear that on the cells and tie nets that the change edits.
 - A register: it is already on the ungated clock tree and on a scan chain
-  (``SE`` on ``scan_en``). Rewire ``D`` from the tie net; take the output
+  (``SE`` on ``scan_en``). Rewire ``D`` from the tie net and take the output
   from ``QN``, which keeps feeding the chain, through a spare inverter where
   the true value is wanted. Leave ``CLK``, ``SI``, ``SE`` and the chain as
   they are, so that the chain lists stay true.
 - Routing: incremental global routing, ``dbWire_destroy`` on each edited
   net, then detailed routing. On the top, the router's check at the end of
-  a pass opens untouched port nets near the die's edge; destroy and route
+  a pass opens untouched port nets near the die's edge. Destroy and route
   again every net that it names until none is left, then run the wiring and
   rule checks. ``make spare-trial`` does all this on a copy of each routed
   layout, wiring every spare output (240 nets in the tile, 300 at the top),
   and ends with no violation at either level.
 - Sign-off: a change of function is judged against the new RTL's
-  synthesised netlist (``equiv``) and the RTL (``rtl``); ``frozen`` with
+  synthesised netlist (``equiv``) and the RTL (``rtl``), and ``frozen`` with
   ``keep = ["base_layers"]`` against the release database confirms that
   the cells and their places are unchanged.
 

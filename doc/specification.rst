@@ -465,15 +465,16 @@ Group. Each group holds 19 LVT cells, all of kinds that the flow itself uses:
      - 2
      - tie-low cells that hold the others' inputs
 
-A group is 2.45 um2 in two rows. Names: ``spare_gNN_<kind>_<k>``, the tie
-cells ``spare_gNN_tie_<k>`` with nets ``spare_gNN_tie_<k>_net``, so that a
+A group takes 2.45 um2. Its cells are named ``spare_gNN_<kind>_<k>``, and
+the tie cells ``spare_gNN_tie_<k>`` with nets ``spare_gNN_tie_<k>_net``. A
 change script finds a kind with ``get_cells spare_g*_<kind>_*`` and picks the
 group nearest its logic.
 
-Where. Tile: 16 groups on a 4 by 4 grid over the core, one every 19 um, since
-the bundle decode, the tags and the clock gates are spread over the tile with
-the lanes that they drive; no cell is more than about 14 um from a group.
-Top: 20 groups, all in the strips, where all its logic lies: three in the
+Where. The tile has 16 groups on a 4 by 4 grid over the core, one every
+19 um, since the bundle decode, the tags and the clock gates are spread over
+the tile with the lanes that they drive. No cell is more than about 14 um
+from a group. The top has 20 groups, all in the strips, where all its logic
+lies. There are three in the
 sequencer corner (inside the sequencer's region), one beside each tile row
 in the west strip (A ingress and control launch) and in the east strip (drain
 capture and selects) with a fifth there at mid-height by the result
@@ -482,7 +483,7 @@ credit counter) and in the south strip (ring node, resets, clock entry).
 None lies in a channel between tile rows or in a launch region.
 
 Count. The tile carries 304 spare cells, 1.4% of its cells without taps,
-and the top 380, 1.3% of its own; the figures of the release stand in the
+and the top 380, 1.3% of its own. The figures of the release stand in the
 README. They add 0.7 points to the tile's utilization (58.3% without them,
 59.0% with them, routed).
 
@@ -492,8 +493,8 @@ and dont_touch, the registers from the clock-tree stage on, because the tree
 builder must connect their clock pins. No repair resizes, moves or removes
 them.
 
-Registers. Each spare register is on the clock tree and on a scan chain:
-its clock pin is on the ungated clock when the tree is built, so that the
+Registers. Each spare register is on the clock tree and on a scan chain.
+Its clock pin is on the ungated clock when the tree is built, so that the
 tree builder clocks it from the nearest leaf (at the top, a leaf of the
 register branch of its strip), SE is on ``scan_en``, and the chain
 stitching takes it by place like every other register. A metal-only
@@ -503,14 +504,15 @@ the register is tested in shift before and after it is used, and the chains'
 lengths and lists do not change when it is. A change that uses one rewires D
 from the tie net to the new logic and takes the output from QN, which goes
 on feeding the chain, through a spare inverter where it needs the true
-value; it keeps SI, SE and CLK as they are. A register that must hold its
+value. SI, SE and CLK stay as they are. A register that must hold its
 value is built with the group's AO22 and an inverter as a multiplexer from
 QN back to D. The cost is 32 (tile) and 40 (top) more clock sinks and chain
 stages.
 
 Gates. A change that uses a spare gate takes its inputs off the tie net,
-joins them and its output to the new nets, and routes them; the gates' pins
-are on M1, which the router reaches from M2 and above.
+joins them and its output to the new nets, and routes them. The gates'
+pins are on M1, which the router reaches from M2 and above (``make
+spare-trial`` wires every spare output on copies of both routed layouts).
 
 Budgets
 -------

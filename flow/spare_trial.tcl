@@ -1,19 +1,8 @@
 # SPARE REACH TRIAL
-# A metal-only change tried on a copy of a level's routed database, to show
-# that the router reaches every spare cell's pins from M2 and above. The
-# tie nets already route to every spare input. Here, in each group, every
-# gate's output takes over one input of the next gate of the group, from
-# that gate's tie net, and the last gate's output takes over the D pin of
-# the group's first register: every spare output pin gets a wire. Only the
-# touched nets are routed again, by incremental global routing and detailed
-# routing. The trial passes when the router ends with no violation, the
-# layout's checks of rules and of wiring (TRIAL_WIRING_CHECK, the tool's own
-# command) find nothing, and every new net is routed. Nothing of it goes
-# into the design.
-#
-#   TRIAL_DB      routed database (6_final.odb)
-#   TRIAL_REPORT  report file
-#   TRIAL_DRC     the router's violation report
+# Works on a copy of a routed database and saves nothing. In each group
+# every gate's output takes one tied input of the next gate, and the last
+# one the first register's D, so that every spare output pin gets a wire.
+# The tie nets already reach every spare input.
 
 read_db $::env(TRIAL_DB)
 set block [ord::get_db_block]

@@ -1,27 +1,10 @@
 # SPARE CELLS
-# Groups of spare cells for metal-only changes, placed and fixed before
-# global placement so that the placer works round them. The level's own
-# script (flow/tile/spares.tcl, flow/top/spares.tcl) names the places and
-# calls spare_group for each; the specification's section "Spare cells"
-# gives the plan.
-#
-# Names, for the change scripts to query:
-#   spare_gNN_<kind>_<k>     a spare gate or register of group NN
-#   spare_gNN_tie_<k>        the group's tie-low cells
-#   spare_gNN_tie_<k>_net    their nets
-#
-# Gates: every input on a tie-low net, output unconnected. Registers (the
-# design's scan type): D on a tie-low net, CLK on the clock net, so that the
-# tree builder clocks them from the nearest leaf, SE on scan_en, QN on a
-# net of its own; the chain stitching then takes them like any other scan
-# register. Gates and tie cells are dont_touch from here on; the registers
-# get it after the tree is built (cts_post.tcl), since the tree builder
-# refuses to reconnect a dont_touch register.
+# Registers are not dont_touch here: the tree builder refuses to connect a
+# dont_touch register, so cts_post.tcl sets it once the tree is built.
 
 set ::spare_vt $::env(SPARE_VT)
 
-# kind, cell, count. AO22 with one inverter makes the multiplexer that the
-# library lacks.
+# AO22 with one inverter makes the multiplexer that the library lacks.
 set ::spare_mix [list \
     nand2 NAND2x1 2 \
     nor2 NOR2x1 2 \
@@ -37,8 +20,7 @@ set ::spare_mix [list \
     buf BUFx8 1 \
     reg SDFHx1 2]
 
-# Row occupancy: the fixed cells and blockages that a spare must not
-# overlap, as intervals in each row, keyed by the row's lower edge.
+# Row occupancy
 proc spare_occupancy {} {
     global spare_busy spare_rows
     set block [ord::get_db_block]
@@ -99,8 +81,7 @@ proc spare_allowed {x0 y0 x1 y1} {
     return 1
 }
 
-# The free site nearest (x, y) in dbu for a cell of the given width, on
-# rows within reach: returns {x row_y orient} or an error.
+# Nearest free site
 proc spare_site {x y width} {
     global spare_rows
     set best {}
@@ -166,8 +147,7 @@ proc spare_hold {} {
     }
 }
 
-# One group of spares round (x, y) in um; group is the placement group
-# that the place belongs to, or "".
+# One group round (x, y) in um
 proc spare_group {index x y {group ""}} {
     global spare_mix spare_vt spare_report
     set block [ord::get_db_block]
@@ -228,7 +208,7 @@ proc spare_group {index x y {group ""}} {
     lappend spare_report [format "%s %.2f %.2f %d" $prefix [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[llength $cells] + 2}]]
 }
 
-# The list of groups, for the report and the hand-off
+# Group report
 proc spare_write_report {file} {
     global spare_report
     set out [open $file w]

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""List of a level's spare cells from its routed DEF, for the hand-off.
-
-Each spare cell with its group, kind, cell, place and orientation, and each
-group with its cell count and the middle of its cells. The header names
-the DEF and its checksum, which the manifest compares with the DEF that the
-level's sign-off run read. Fails when the DEF holds no spare cell, or one
-that is not fixed.
-"""
+"""Spare cell list of a level from its routed DEF, for the hand-off."""
 import argparse
 import hashlib
 import re
@@ -38,7 +31,6 @@ def main():
 
     cells = []
     failures = []
-    # A component may span lines; join each entry up to its ';'
     for entry in text[start:end].split(";"):
         entry = " ".join(entry.split())
         match = COMPONENT.match(entry)

@@ -5,8 +5,7 @@
 set ::clock_tree_built 1
 source $::env(TILE_SDC)
 
-# The spare registers are on their leaves now; from here on no repair
-# touches them, as none touches the other spares.
+# Spare registers are on their leaves now
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]]} {
         $inst setDoNotTouch 1

@@ -1,8 +1,6 @@
-# SPARE CELLS OF THE TILE
-# Sixteen groups on a 4 x 4 grid over the core (flow/spares.tcl). The
-# tile's control (bundle decode, stage tags, drain register and its gate,
-# clock-gate enables) is spread over the whole tile with the lanes it
-# drives, so the groups are spread evenly too.
+# SPARE CELLS
+# The tile's control logic is spread over the tile with the lanes that it
+# drives, so the groups stand on an even 4 x 4 grid.
 source [file join [file dirname [info script]] .. spares.tcl]
 
 set block [ord::get_db_block]

@@ -67,11 +67,8 @@ proc add_buffer {name cell x y input output} {
     return $inst
 }
 
-# The H-tree's buffers are fixed where they are asked for, on the nearest
-# sites that no fixed cell holds, and the legalizer moves other cells out
-# of their way. Left movable, the buffers of tile rows 1 and 2 were pushed
-# up to 50 um along channels that repair buffers had filled, and those
-# rows' clock came 10 to 15 ps late.
+# The H-tree's buffers are fixed on the nearest free site. Left movable,
+# they were pushed up to 50 um along channels full of repair buffers.
 proc fix_on_row {inst x y} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -190,14 +187,10 @@ set trunk_end $previous
 # channel at the middle of the tile clock pins. It feeds two spine buffers,
 # one tile pitch to either side, each the row buffers of two tile rows, and
 # each row buffer the two pair buffers of its row, which sit midway between
-# two tile clock pins. The tile pins are then all as far from the centre
-# but for one tile pitch: a spine stands in the channel of the nearer of its
-# two rows, so the further row's buffer hangs 85 um of wire further on, and
-# its tile pins see the clock some 12 ps later at SS. A
-# buffer ahead of the nearer row's buffer, the least delay the library
-# offers, overshot that by 10 ps. With the spines on the trunk itself, the
-# northern spine sat 170 um further along it than the southern one, and
-# tile rows 0 and 1 were clocked some 30 ps after rows 2 and 3.
+# two tile clock pins. A spine stands in the channel of the nearer of its
+# two rows, so the further row's pins see the clock some 12 ps later at SS.
+# A buffer ahead of the nearer row, the least delay the library has,
+# overshot that by 10 ps.
 set tree_nets $trunk_nets
 set center_net [add_net clock_center]
 add_fixed_buffer clock_center $trunk_cell $center_x [lindex $below 2] $trunk_end $center_net
@@ -324,11 +317,9 @@ foreach term $sinks {
     dict lappend groups [list $strip $kind [band $strip $x $y]] $term
 }
 
-# Spare registers join the register branch of their strip whose band lies
-# nearest, and make no branch of their own. Bands of spares alone became
-# eight branches of two registers, each behind a chain of up to six pads,
-# whose clock came some 15 ps later at FF than the balance at SS foresaw:
-# a chain stage into a spare there kept +1.6 ps of hold in sign-off.
+# Spare registers join the nearest register band of their strip. Bands of
+# spares alone became branches behind up to six pads, clocked some 15 ps
+# late at FF, which left +1.6 ps of hold on a chain stage into a spare.
 foreach term $spare_sinks {
     lassign [term_center $term] x y
     set strip [nearest_root $roots $x $y]

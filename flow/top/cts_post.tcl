@@ -112,9 +112,7 @@ proc latest {members} {
 
 # Each root of a branch gets a pad of its own beside it. A pad that would
 # leave the branch further past the target than it was short of it is
-# taken out again. The tiles' pad drives only the H-tree's centre buffer
-# beside it; one for both spines, midway between them, once drove 170 um of
-# wide wire and added 60 ps at a step.
+# taken out again. The tiles' pad drives only the H-tree's centre buffer.
 proc root_pin {root} {
     [[ord::get_db_block] findInst [lindex $root 0]] findITerm [lindex $root 1]
 }
@@ -204,8 +202,7 @@ foreach net [$block getNets] {
 
 source [file join [file dirname [info script]] scan_order.tcl]
 
-# The spare registers are on their leaves and chains now; from here on no
-# repair touches them, as none touches the other spares.
+# Spare registers are on their leaves and chains now
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         $inst setDoNotTouch 1

@@ -1,12 +1,6 @@
-# SPARE CELLS OF THE TOP
-# Twenty groups in the strips, where all the top's logic lies
-# (flow/spares.tcl): three in the sequencer corner, inside its region; one
-# beside each tile row in the west strip (A ingress and control launch)
-# and in the east strip (drain capture and selects), with a fifth there at
-# mid-height by the result registers; one beside each tile column in the
-# north strip (B ingress, credit) and in the south strip (ring node, reset
-# pipeline, clock entry). They keep out of the launch regions and the
-# channels between tile rows.
+# SPARE CELLS
+# The groups in the sequencer corner join its region, since the legalizer
+# keeps non-members out of a region.
 source [file join [file dirname [info script]] .. spares.tcl]
 
 set block [ord::get_db_block]
