@@ -4,7 +4,7 @@
 Commits ``636ad7f`` to ``7b4453e``. Each level gets groups of spare cells for
 metal-only changes (*Mugwort-MXU specification*, section "Spare cells"),
 and the top's H-tree is balanced again. Layouts were built with the flow at
-8 threads in the working tree; the figures name the step that made them.
+8 threads in the working tree, and each figure names the step that made it.
 
 Spare cells
 -----------
@@ -15,10 +15,10 @@ places and fixes groups of 19 cells and ties their inputs low. The placer
 then works round them, and no repair touches them. Two first attempts
 failed in the flow and were mended before any layout was judged:
 
-- the database refuses to join a pin of a dont_touch cell or net, so the
+- The database refuses to join a pin of a dont_touch cell or net, so the
   cells and tie nets become dont_touch only after every pin, supplies
-  included, is joined;
-- the tile's chain stitching follows each register's QN net, so a spare
+  included, is joined.
+- The tile's chain stitching follows each register's QN net, so a spare
   register needs a QN net of its own.
 
 .. list-table:: Spares in the routed layouts (``make spares-check``)
@@ -44,7 +44,7 @@ failed in the flow and were mended before any layout was judged:
      - 16.79% / 16.61% (of the core less the tiles)
 
 Utilization here counts every cell but fill, tap cells included, over the
-core less the tiles; the flow's own report gives the tile 58.9%.
+core less the tiles. The flow's own report gives the tile 58.9%.
 
 The tile's outline is unchanged (die 6,164.6 um2 against the goal of
 6,165 um2). The whole tile sign-off run on this layout (``make
@@ -79,14 +79,14 @@ first register's D), destroys the tie nets' wires that lost a pin, and
 routes again with incremental global routing and detailed routing. The
 tie nets already reach every spare input.
 
-- Tile: 240 new nets, 32 tie nets; the router ended at 0 in its first pass,
+- Tile: 240 new nets and 32 tie nets. The router ended at 0 in its first pass,
   and its own rule and wiring checks found nothing.
 - Top: 300 new nets and 40 tie nets routed clean in the router's first
   iterations (2, then 0), but its check at the end of the pass found 206
   opens on port nets near the die's edge (``a_data``, ``b_data``,
   ``res_data``, ``scan_in``), which no edit had touched. A run with one
   group showed that only groups near the edge's port pins bring this on
-  (group 15, 9 um from the east edge, stayed clean; group 8, 5.7 um from
+  (group 15, 9 um from the east edge, stayed clean, and group 8, 5.7 um from
   the north edge, opened 24 ``b_data`` nets). Routing again without
   destroying anything did not converge (206, 108, 244), and neither did
   holding the port nets dont_touch (69) or routing them first (213). The
@@ -119,7 +119,7 @@ causes:
 
 The trunk now ends at a centre buffer at the middle of the tile clock pins,
 which feeds both spines, and every buffer of the H-tree is fixed where the
-tree puts it, on the nearest site that no fixed cell holds; the
+tree puts it, on the nearest site that no fixed cell holds, and the
 legalizer moves other cells out of the way. One step remains by
 construction: a spine stands in the channel of the nearer of its two rows,
 so the further row's buffer hangs 85 um of wire further on.
@@ -185,8 +185,9 @@ of the period.
 
 Other own checks on the final layout (working tree at ``7b4453e``, flow
 results, not sign-off's extraction): flat timing SS setup +11.5 ps, FF hold
-+6.2 ps; stall report SS +34.9 ps, FF +12.1 ps, latest T0 input 336.6 ps,
-slowest feedthrough 66.8 ps; scan shift through all 21 chains.
++6.2 ps. Stall report SS +34.9 ps and FF +12.1 ps, latest T0 input
+336.6 ps, slowest feedthrough 66.8 ps. Scan shift through all 21 chains
+passes.
 
 Router counts
 -------------
@@ -207,7 +208,7 @@ its count after each iteration. On the logs of run 017:
 
 Run 017's record said that the routed repair left 10 router violations in
 its last round. The 10 was the count after one iteration inside the hold
-repair's last pass; the pass itself ended at 0, as did every routing stage
+repair's last pass. The pass itself ended at 0, as did every routing stage
 of both levels, and sign-off's ``router_violations`` was 0 at both. The
 record is corrected in its own text. ``make route-counts`` now runs after
 every ``make signoff``.
