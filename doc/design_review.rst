@@ -3,9 +3,11 @@ Mugwort-MXU design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later from a reading of the plan and the
-requirements. Each finding below was shown by a concrete case. The table gives
-the case, its severity, the fix now in the specification, and the test or run
-that covers it. Bench runs are named by their plusargs.
+requirements. Findings R14 to R18 were found after release 1.1, from the case
+of a receiver reset alone while the core runs on. Each finding below was shown
+by a concrete case. The table gives the case, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are named by
+their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +152,55 @@ that covers it. Bench runs are named by their plusargs.
        sent again, and APPLIED returns the tag of the applied set.
      - ``test=core_reset`` and ``test=config_traffic``: APPLIED read back after a
        core reset and after each commit.
+   * - R14
+     - The receiver is reset alone while the unit is idle with eight credits,
+       and it announces its eight entries again. The count climbs above eight.
+       With no beat leaving, the eighth credit wraps the 4-bit count to zero
+       and results stop for good. With beats leaving, the unit can put more
+       than eight beats into the receiver.
+     - serious
+     - The count never rises above eight. A credit that returns at a count of
+       eight is dropped.
+     - ``test=credit_cap``: credits at a count of eight with no beat leaving.
+   * - R15
+     - A credit at a count of eight on the edge a beat leaves. Dropping every
+       credit at eight gives seven, and holding the count at eight or below
+       gives eight, so the bench and the equivalence check have no single
+       answer.
+     - moderate
+     - The credit is dropped, so the count falls to seven. At a count of eight
+       the receiver has freed every beat and owes no credit, so any credit
+       then is not backed by a beat. For counts 8 to 15, which never occur,
+       every credit is dropped as well.
+     - ``test=credit_cap``: credits at a count of eight on the edge a beat
+       leaves.
+   * - R16
+     - The receiver pulses ``res_credit`` during the core reset (R1). A pulse
+       that reached the counter as the reset ends would be a credit at a
+       count of eight.
+     - serious
+     - The credit port register is held at 0 through the core reset, and the
+       counter leaves the reset at eight. Pulses during the reset are ignored.
+     - ``test=core_reset``: credit pulses during the reset, then exactly eight
+       beats with credits withheld.
+   * - R17
+     - The receiver is reset alone in mid-traffic. It empties and announces
+       eight credits while the unit still holds credits for entries that the
+       reset freed.
+     - serious
+     - The count stays at eight or below (R14). Beats the receiver held or
+       took during its reset are lost, and the chip runs those blocks again.
+       When the count matches the receiver's free entries afterwards is given
+       in *Mugwort-MXU specification*, section "Resets".
+     - ``test=consumer_reset``: the receiver reset alone in mid-traffic.
+   * - R18
+     - The credit limit is a metal-only change, and every register of a
+       release 1.2 part reads as in release 1.1. Software cannot tell which
+       credit rule a part has.
+     - moderate
+     - REVISION at ring address 5 reads 0x0102, the major release in bits
+       15:8 and the minor in 7:0. It is a constant with no reset, writes to it
+       are ignored and forwarded unchanged, and each later metal change sets
+       its own value.
+     - ``test=revision``: a REVISION read, a write to it, and a read in the
+       first ring cycle after the ring reset.

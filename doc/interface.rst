@@ -158,9 +158,16 @@ Result stream
 ``res_valid`` is 1 for one cycle for each result beat, and ``res_data`` holds the
 beat in that cycle. Rows leave in order 0 to 31 of each block, blocks in order.
 ``res_data`` is not defined while ``res_valid`` is 0. After the core reset ends
-the unit holds eight credits; each beat spends one, and each cycle with
-``res_credit`` at 1 returns one. The unit never has more than eight beats
-outstanding. ``res_credit`` is ignored during the core reset.
+the unit holds eight credits. Each beat spends one, and each cycle with
+``res_credit`` at 1 returns one. ``res_credit`` is ignored during the core
+reset.
+
+The count never rises above eight. A credit that returns while the unit holds
+eight is dropped, also in a cycle in which a beat is sent, because the receiver
+owes no credit then. A receiver that returns a credit only for a beat it has
+freed never has more than eight beats outstanding. A receiver reset alone announces its eight entries again while the
+unit still counts credits for some of them. What then holds is given in
+*Mugwort-MXU specification*, section "Resets".
 
 Tile ports
 ----------
@@ -326,14 +333,21 @@ Beats for other nodes pass unchanged. During the ring reset
      - read
      - 0
      - tag of the set that the core applied last
-   * - 5 to 15
+   * - 5
+     - REVISION
+     - read
+     - none
+     - 15:8 major release, 7:0 minor release, 0x0102 in release 1.2
+   * - 6 to 15
      -
      - read
      - 0
      - writes are ignored, reads return 0
 
-Writes to STATUS and APPLIED are ignored. STATUS bit 2 is set by a refused
-commit and cleared by the next accepted one.
+Writes to STATUS, APPLIED and REVISION are ignored. STATUS bit 2 is set by a
+refused commit and cleared by the next accepted one. REVISION is a constant of
+the metal revision, so it reads the same value in the first cycle the node acts
+after a ring reset. Release 1.1 reads 0 at address 5.
 
 Where requests meet
 -------------------
@@ -343,8 +357,13 @@ Where requests meet
 
    * - case
      - outcome
-   * - a credit returns in the cycle a result beat is sent
+   * - a credit returns in the cycle a result beat is sent, below eight credits
      - the count is unchanged
+   * - a credit returns while the unit holds eight credits and sends no beat
+     - dropped; the count stays eight
+   * - a credit returns while the unit holds eight credits, in the cycle a
+       result beat is sent
+     - dropped; the beat spends one credit and the count is seven
    * - a credit arrives while the core is in reset
      - ignored; the count is eight when the reset ends
    * - a read and a write of one shadow entry on one edge
@@ -373,5 +392,7 @@ Where requests meet
        a read for this node is changed
    * - a write then a read of one register in consecutive beats
      - the read returns the new value
+   * - a write to REVISION
+     - ignored; the write is forwarded unchanged like every other write
    * - a beat in the first cycle ready allows after a reset
      - taken and computed with the applied set

@@ -10,8 +10,8 @@ multiply-accumulates per cycle. A 32x8 output block with K = 256 takes 128 cycle
 This document is the plan of record: numbers, data flow, pipeline, control,
 resets, modes, floorplan, clocking and budgets. Port and register tables, and
 the outcome wherever two requests meet on one resource, are in the interface
-notes (*Mugwort-MXU interface*). The findings of the plan review and how each
-is covered are in *Mugwort-MXU design review*.
+notes (*Mugwort-MXU interface*). The review findings and how each is covered
+are in *Mugwort-MXU design review*.
 
 Number formats
 --------------
@@ -268,10 +268,21 @@ pair of tile rows, then at mid-height), and registered into ``res_data`` and
 ``res_valid`` at the pins. The selects travel from the sequencer with the
 read, through registers along the north and east strips.
 
-Credits: the counter resets to eight, the depth of the receiver. Each read
-takes one credit and each ``res_credit`` pulse returns one. A beat is sent only
-against a credit. The receiver is reset with the core domain and is empty when
-that reset ends, and it never grants credits of its own.
+Credits: the counter is four bits wide and resets to eight, the depth of the
+receiver. Each read takes one credit and each ``res_credit`` pulse returns one,
+counted on the edge after the port register captures it. A beat is sent only
+against a credit. The receiver is normally reset with the core domain, is empty
+when that reset ends and grants no credits at its start. When it is reset
+alone, it announces its eight entries again while the counter still holds
+credits for some of them (see Resets). Unchecked, the count would then pass
+eight and the unit could send more beats than the receiver holds.
+
+The counter therefore never rises above eight. A credit that returns while the
+count is eight is dropped, also on an edge with a read, because the receiver
+has freed every beat and owes no credit then. The RTL tests only the counter's
+top bit for a count of eight, because higher counts never occur, so a credit is
+dropped at every count from 8 to 15. The equivalence check compares these
+unreachable counts too.
 
 ``res_credit`` enters at the north end of the east edge and its port register
 is placed along the north strip, towards the sequencer, within its input
@@ -299,6 +310,12 @@ The core's valid flag is brought to the ring domain through a synchronizer.
 Whenever it is 0 and no transfer is open, the node transfers the committed set
 again. At power-up this sends the reset defaults (E4M3 on both ports, biases 0,
 K = 256, tag 0), so the unit runs without any ring write.
+
+REVISION (address 5) identifies the metal revision. Bits 15:8 hold the major
+release and bits 7:0 the minor, and release 1.2 reads 0x0102 (release 1.1
+read 0 there). The value is a constant in the read multiplexer, not a register.
+It has no reset and reads the same in the first cycle the node acts after a
+ring reset. A write to it is ignored and forwarded unchanged like every write.
 
 Resets
 ------
@@ -335,6 +352,18 @@ it and the core never takes a request from an uninitialized node.
        It acts on ring beats again within six ``ring_clk`` cycles after
        ``ring_rst_n`` rises.
        A later core reset alone then brings the defaults in.
+   * - receiver reset
+     - The receiver empties and announces its eight credits while the core
+       runs on. Beats that it held, or that reached it during its reset, are
+       lost, and the chip must run those blocks again. Credits that would take
+       the count above eight are dropped. The count ends at eight, the
+       receiver's free entries, when every beat sent before the reset reached
+       the receiver during it and no beat is sent until the eight announced
+       credits are counted. A beat sent while they return is counted against
+       them as well as against the credits the unit already held, so the
+       receiver can then be overfilled by as many beats as were sent in that
+       time. Chip integration should therefore reset the core with the
+       receiver, as in normal operation.
    * - both
      - As at power-up.
 
@@ -513,6 +542,26 @@ Gates. A change that uses a spare gate takes its inputs off the tie net,
 joins them and its output to the new nets, and routes them. The gates'
 pins are on M1, which the router reaches from M2 and above (``make
 spare-trial`` wires every spare output on copies of both routed layouts).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+Once the chip's base layers are fixed, a function fix is made with the spare
+cells already in the layout and new wires only. Synthesis of the changed RTL is
+compared with the release's netlist to find the registers whose next state
+changes and their cones. The difference is built from spare gates of the
+nearest groups, with their inputs taken off the tie nets. No cell is added,
+removed, moved or resized, and only the touched nets are routed again. The
+equivalence checker then proves the patched netlist equal to the changed RTL.
+It compares every register's next state for every register value, reachable
+or not, so the RTL must give the intended next state for unreachable values
+too. Sign-off checks that the base layers, the pins and the outline are
+unchanged.
+
+Release 1.2 is made this way on the routed layout of release 1.1. The credit
+limit uses spare gates in the sequencer corner, and REVISION uses those next
+to the ring node in the south strip. Each later metal change sets its own
+REVISION value, and software tells one metal revision from another by it.
 
 Budgets
 -------
