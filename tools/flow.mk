@@ -80,3 +80,20 @@ equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# CHANGED REGISTERS
+# $(call changed_points,golden netlist,candidate netlist,libraries,folder)
+# Compares two netlists register by register and lists every compare point
+# that differs in folder/changed.txt, one register or output a line; an
+# empty list means the two are equal. Paired registers keep their names.
+changed_points = rm -rf $(4) && mkdir -p $(4)/in && cp $(1) $(4)/in/golden.v && cp $(2) $(4)/in/candidate.v && \
+	{ echo "input_paths: [in/golden.v, in/candidate.v]"; \
+	  echo "verilog_design1_top: mxu_top"; \
+	  echo "verilog_design2_top: mxu_top"; \
+	  echo "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(3)))']"; \
+	  echo "registers: paired"; \
+	  echo "search: points"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; } > $(4)/job.yaml && \
+	( cd $$(realpath $(4)) && eqcheck --config job.yaml > eqcheck.log 2>&1 ); \
+	python3 tools/changed_points.py $(4)/report.json > $(4)/changed.new && mv $(4)/changed.new $(4)/changed.txt
