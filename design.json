@@ -67,7 +67,8 @@
       "+test=cases",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=config_traffic"
+      "+test=config_traffic",
+      "+test=credit_cap,consumer_reset,revision"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,9 @@ requirements. Findings R14 to R18 were found after release 1.1, from the case
 of a receiver reset alone while the core runs on. Each finding below was shown
 by a concrete case. The table gives the case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
-their plusargs.
+their plusargs. The run ``test=credit_cap,consumer_reset,revision`` runs its
+three tests one after the other, each from power-up, and each also runs
+alone with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1

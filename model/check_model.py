@@ -348,6 +348,81 @@ def check_blocks(model, tally, rng, count):
         tally.expect('block %d crc' % index, model.result_crc(got), reference_crc(wanted))
 
 
+# RESULT CREDITS
+
+def reference_credits(count, credit, read):
+    """The interface notes' rule: a read spends, and a credit returns unless the count is eight."""
+    return count - read + (credit if count < 8 else 0)
+
+
+def allowed_inputs(count):
+    """(credit, read) pairs that can meet at a count. A read needs a credit held or arriving."""
+    return [(credit, read) for credit in (0, 1) for read in (0, 1) if count or credit or not read]
+
+
+def check_credits(model, tally):
+    for count in range(9):
+        for credit, read in allowed_inputs(count):
+            tally.expect('credits %d, credit %d, read %d' % (count, credit, read),
+                         model.credits_next(count, credit, read),
+                         reference_credits(count, credit, read))
+
+    # Cases named in the interface notes
+    pinned = [
+        (8, 1, 0, 8, 'a credit at eight with no beat leaving'),
+        (8, 1, 1, 7, 'a credit at eight with a beat leaving'),
+        (8, 0, 1, 7, 'a beat leaving at eight'),
+        (7, 1, 0, 8, 'a credit at seven'),
+        (3, 1, 1, 3, 'a credit in the cycle a beat leaves'),
+        (0, 1, 1, 0, 'a beat sent against the credit arriving at zero'),
+    ]
+    for count, credit, read, wanted, name in pinned:
+        tally.expect(name, model.credits_next(count, credit, read), wanted)
+
+    # Counts 9 to 15 never occur and drop every credit too
+    for count in range(9, 16):
+        tally.expect('credit alone at %d' % count, model.credits_next(count, 1, 0), count)
+        tally.expect('credit and read at %d' % count, model.credits_next(count, 1, 1), count - 1)
+
+    # Every count that any sequence reaches from the reset value
+    reached = {8}
+    waiting = [8]
+    while waiting:
+        count = waiting.pop()
+        for credit, read in allowed_inputs(count):
+            following = model.credits_next(count, credit, read)
+            if following not in reached:
+                reached.add(following)
+                waiting.append(following)
+    tally.expect('counts reached from eight', sorted(reached), list(range(9)))
+
+
+# RING REGISTERS
+
+def check_ring_registers(model, tally):
+    registers = model.RingRegisters()
+    tally.expect('REVISION', registers.read(5), 0x0102)
+    tally.expect('REVISION release', (registers.read(5) >> 8, registers.read(5) & 0xFF), (1, 2))
+    for address in range(6, 16):
+        tally.expect('address %d' % address, registers.read(address), 0)
+    tally.expect('FORMAT at reset', registers.read(0), 0)
+    tally.expect('KLEN at reset', registers.read(1), 31)
+    tally.expect('COMMIT read', registers.read(2), 0)
+    tally.expect('APPLIED at reset', registers.read(4), 0)
+
+    registers.write(0, 0xF5A6)
+    registers.write(1, 0xAB3C)
+    for data in (0x0000, 0xFFFF, 0x5AA5):
+        registers.write(5, data)
+        tally.expect('REVISION after a write of %04x' % data, registers.read(5), 0x0102)
+    for address in range(6, 16):
+        registers.write(address, 0xFFFF)
+        tally.expect('address %d after a write' % address, registers.read(address), 0)
+    tally.expect('FORMAT after writes above it', registers.read(0), 0x05A6)
+    tally.expect('KLEN after writes above it', registers.read(1), 0x3C)
+    tally.expect('APPLIED after writes above it', registers.read(4), 0)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description='Rational cross-check of the Mugwort-MXU reference model')
     parser.add_argument('--model', default=os.path.join(HERE, 'mxu_model.py'))
@@ -369,6 +444,8 @@ def main(argv=None):
         ('random steps', lambda: check_random_steps(model, tally, rng, arguments.steps)),
         ('range extremes', lambda: check_extremes(model, tally)),
         ('blocks', lambda: check_blocks(model, tally, rng, arguments.blocks)),
+        ('result credits', lambda: check_credits(model, tally)),
+        ('ring registers', lambda: check_ring_registers(model, tally)),
     ]
     for title, run in sections:
         before_compared, before_failed = tally.compared, tally.failures

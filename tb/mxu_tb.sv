@@ -8,10 +8,12 @@ module mxu_tb;
   // ---------------------------------------------------------------------------
 
   string test_name;
+  string run_name;
   int seed;
   real period_ns;
   int node_id;
   int errors = 0;
+  int test_errors = 0;
   int checks = 0;
 
 
@@ -106,11 +108,13 @@ module mxu_tb;
   // REPORTING
   // ---------------------------------------------------------------------------
 
+  // At most 40 failures are printed for each test of a run.
   function automatic void fail(string msg);
     errors++;
-    if (errors <= 40)
+    test_errors++;
+    if (test_errors <= 40)
       $display("BENCH FAIL [%s] cycle %0d: %s", test_name, cycle, msg);
-    else if (errors == 41)
+    else if (test_errors == 41)
       $display("BENCH FAIL [%s] further failures not printed", test_name);
   endfunction
 
@@ -135,6 +139,7 @@ module mxu_tb;
     int blk;
     bit first;
     bit last;
+    int rows;               // block rows whose last chunk this beat carries
   } beat_tag_t;
 
   bit [511:0] a_queue [$];
@@ -147,6 +152,7 @@ module mxu_tb;
   int b_stall_pct = 0;
   longint a_taken = 0;
   longint b_taken = 0;
+  longint rows_ready = 0;   // result rows that the A port has let through to the array
   longint a_first_take = -1;
   longint a_last_take = -1;
 
@@ -172,6 +178,7 @@ module mxu_tb;
         t = a_tags.pop_front();
         void'(a_queue.pop_front());
         a_taken++;
+        rows_ready += t.rows;
         if (a_first_take < 0)
           a_first_take = cycle;
         a_last_take = cycle;
@@ -241,13 +248,29 @@ module mxu_tb;
   int credit_pct = 100;       // chance per cycle to free a held beat
   bit credit_hold = 1'b0;     // free nothing
   logic credit_late = 1'b0;
+  logic credit_push = 1'b0;   // one held beat freed by a test
+  logic credit_extra = 1'b0;  // announced credits, which free no held beat
   logic credit_force = 1'b0;  // pulses during the core reset
+  logic credit_free;
+  bit receiver_reset = 1'b0;
   int held = 0;
+  int prepaid = 0;            // beats whose credit went out before they arrived
+  bit credit_in_port = 1'b0;  // res_credit captured on the last edge, counted on the next
   longint rows_received = 0;
+  longint rows_discarded = 0;
+  longint last_row_cycle = -1;
   bit [31:0] crc_got = 32'hFFFF_FFFF;
   bit [31:0] crc_expected = 32'hFFFF_FFFF;
 
-  assign res_credit = credit_force | credit_late | (credit_prompt & rst_n & res_valid);
+  assign credit_free = ~receiver_reset & (credit_push | credit_late | (credit_prompt & rst_n & res_valid));
+  assign res_credit = credit_force | credit_extra | credit_free;
+
+  // Lowest credit count that the unit can hold. It is exact when it reads
+  // eight, because then no beat is held or can be on its way and no credit
+  // waits in the port register.
+  function automatic int credit_mirror();
+    return 8 - held - int'(credit_in_port) - int'(rows_ready - rows_received);
+  endfunction
 
   function automatic void check_row(bit [255:0] got);
     mxu_block blk;
@@ -305,26 +328,39 @@ module mxu_tb;
     end
   endfunction
 
+  // The scoreboard watches the pins, so rows that the receiver throws away
+  // in its own reset are still checked.
   always @(posedge clk) begin
     if (!rst_n) begin
       expected.delete();
       held = 0;
+      prepaid = 0;
+      credit_in_port = 1'b0;
+      rows_ready = rows_received;
       last_order = -1;
       credit_late <= 1'b0;
     end else begin
       if (res_valid) begin
-        if (held >= 8)
-          fail("result beat sent without a credit");
-        held++;
+        if (receiver_reset) begin
+          rows_discarded++;
+        end else if (prepaid > 0) begin
+          prepaid--;
+        end else begin
+          if (held >= 8)
+            fail("result beat arrived with eight beats held, so it was sent without a credit");
+          held++;
+        end
         rows_received++;
+        last_row_cycle = cycle;
         check_row(res_data);
       end
-      if (res_credit)
+      if (credit_free)
         held--;
       if (held < 0) begin
-        fail("bench fault: more credits than beats");
+        fail("bench fault: more beats freed than held");
         held = 0;
       end
+      credit_in_port = res_credit;
       credit_late <= held > 0 && !credit_hold && stall_rng.chance(credit_pct);
     end
   end
@@ -361,6 +397,8 @@ module mxu_tb;
   localparam int REG_COMMIT = 2;
   localparam int REG_STATUS = 3;
   localparam int REG_APPLIED = 4;
+  localparam int REG_REVISION = 5;
+  localparam bit [15:0] REVISION = 16'h0102;   // release 1.2
 
   typedef struct {
     bit valid;
@@ -465,6 +503,7 @@ module mxu_tb;
         REG_FORMAT: want[15:0] = {4'h0, model_format};
         REG_KLEN: want[15:0] = {8'h0, model_klen};
         REG_STATUS, REG_APPLIED: loose = 1'b1;
+        REG_REVISION: want[15:0] = REVISION;
         default: want[15:0] = 16'h0;
       endcase
     end
@@ -850,6 +889,7 @@ module mxu_tb;
       t.blk = blk.id;
       t.first = n == 0;
       t.last = n == blk.k_len / 2 - 1;
+      t.rows = (n >= blk.k_len / 2 - 4) ? 8 : 0;
       a_queue.push_back(blk.a_beat[n]);
       a_tags.push_back(t);
       b_queue.push_back(blk.b_chunk[n / 4]);
@@ -912,6 +952,12 @@ module mxu_tb;
     repeat (8) @(posedge ring_clk);
   endtask
 
+  task automatic restart();
+    @(negedge clk);
+    power_up();
+    applied_cfg = CFG_DEFAULT;
+  endtask
+
   // Credits pulsed during the reset must be ignored.
   task automatic core_reset(int cycles = 16);
     @(negedge clk);
@@ -927,7 +973,7 @@ module mxu_tb;
   endtask
 
   // After a core reset, with credits withheld, exactly eight beats must come.
-  task automatic expect_eight_credits(int limit = 4000);
+  task automatic expect_eight_credits(int limit = 4000, string when = "after reset");
     longint start = rows_received;
     int waited = 0;
     credit_prompt = 1'b0;
@@ -938,11 +984,138 @@ module mxu_tb;
     end
     idle(300);
     if (rows_received - start != 8)
-      fail($sformatf("%0d result beats sent against the eight credits after reset", rows_received - start));
+      fail($sformatf("%0d result beats sent against the eight credits %s", rows_received - start, when));
     else
       checks++;
     credit_hold = 1'b0;
     credit_prompt = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // RECEIVER CREDITS
+  // ---------------------------------------------------------------------------
+
+  longint arrivals [$];       // cycles of the rows received since the list was cleared
+
+  always @(posedge clk)
+    if (rst_n && res_valid)
+      arrivals.push_back(cycle);
+
+  task automatic announce_credits(int count);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+      credit_extra = 1'b1;
+    end
+    @(negedge clk);
+    credit_extra = 1'b0;
+  endtask
+
+  // A credit pulse raised on a falling edge is captured on the next rising
+  // edge and counted on the one after, which is returned.
+  task automatic free_one(output longint counted_at);
+    @(negedge clk);
+    if (held == 0)
+      fail("bench fault: a beat freed with none held");
+    counted_at = cycle + 1;
+    credit_push = 1'b1;
+    @(negedge clk);
+    credit_push = 1'b0;
+  endtask
+
+  task automatic wait_credit_eight(string what, int limit = 4000);
+    int waited = 0;
+    while (credit_mirror() != 8) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: the receiver never emptied (%0d held, %0d rows on their way)", what, held,
+                       rows_ready - rows_received));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_held(int count, int limit = 4000);
+    int waited = 0;
+    while (held < count) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("the receiver holds %0d beats after %0d cycles, expected %0d", held, limit, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_rows_quiet(int quiet, int limit = 4000);
+    int waited = 0;
+    while (cycle - last_row_cycle < quiet && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // The receiver throws away what it holds and ignores beats until none can
+  // still come: either every row that the A port let through has arrived,
+  // or the beats owed against the credits of the moment of the reset have.
+  // It then announces its eight entries, one a cycle, and leaves credits
+  // withheld for the caller. The count ends at eight only if no beat is sent
+  // while the announced credits return, so the A feeder pauses until then.
+  task automatic reset_receiver(int cycles, output int count_left);
+    int held_before;
+    int owed;
+    int budget_before;
+    longint taken_before;
+    longint discarded_before;
+    int waited = 0;
+
+    @(negedge clk);
+    credit_prompt = 1'b0;
+    credit_hold = 1'b1;
+    receiver_reset = 1'b1;
+    held_before = held;
+    owed = 8 - held - prepaid;
+    held = 0;
+    prepaid = 0;
+    discarded_before = rows_discarded;
+    budget_before = a_budget;
+    taken_before = a_taken;
+    a_budget = 0;
+    while (waited < cycles || (rows_discarded - discarded_before < owed && rows_ready != rows_received)) begin
+      @(negedge clk);
+      if (++waited > 4000) begin
+        fail("receiver reset: beats still on their way after 4000 cycles");
+        break;
+      end
+    end
+    count_left = owed - int'(rows_discarded - discarded_before);
+    note($sformatf("receiver reset for %0d cycles: %0d held and %0d arriving beats thrown away, count %0d at the announcement",
+                   waited, held_before, rows_discarded - discarded_before, count_left));
+
+    // ANNOUNCEMENT
+    receiver_reset = 1'b0;
+    credit_extra = 1'b1;
+    repeat (8) @(negedge clk);
+    credit_extra = 1'b0;
+    @(negedge clk);
+    if (budget_before < 0)
+      a_budget = -1;
+    else
+      a_budget = budget_before > a_taken - taken_before ? budget_before - int'(a_taken - taken_before) : 0;
+  endtask
+
+  // With credits withheld, the receiver must end up holding exactly eight.
+  task automatic expect_receiver_full(string what);
+    longint start = rows_received;
+    int waited = 0;
+    while (held < 8 && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_rows_quiet(60);
+    if (held != 8)
+      fail($sformatf("%s: the receiver holds %0d beats with credits withheld, expected 8 (%0d arrived)", what, held,
+                     rows_received - start));
+    else
+      checks++;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1514,7 +1687,8 @@ module mxu_tb;
     expect_reg(REG_KLEN, 16'hFFFF, 16'd31, "KLEN after reset");
     expect_reg(REG_COMMIT, 16'hFFFF, 16'h0000, "COMMIT read");
     expect_reg(REG_APPLIED, 16'hFFFF, 16'h0000, "APPLIED after reset");
-    for (int addr = 5; addr < 16; addr++)
+    expect_reg(REG_REVISION, 16'hFFFF, REVISION, "REVISION after reset");
+    for (int addr = 6; addr < 16; addr++)
       expect_reg(addr, 16'hFFFF, 16'h0000, "unused register");
     idle(60);
     expect_reg(REG_STATUS, 16'hFFFF, 16'h0001, "STATUS after power-up");
@@ -1841,6 +2015,330 @@ module mxu_tb;
     ring_noise_pct = 0;
   endtask
 
+  // Announces a credit in each stretch in which the mirror shows eight,
+  // once the first block has started to leave, until the blocks are done.
+  task automatic announce_in_traffic(int blocks, int most, output int announced);
+    mxu_block first;
+    bit stretch_used = 1'b0;
+    int waited = 0;
+    announced = 0;
+    for (int i = 0; i < blocks; i++) begin
+      mxu_block blk = random_block(applied_cfg);
+      if (i == 0)
+        first = blk;
+      enqueue(blk);
+    end
+    while (expected.size() > 0 && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+      if (credit_mirror() != 8) begin
+        stretch_used = 1'b0;
+      end else if (!stretch_used && announced < most && blk_row0.exists(first.id)) begin
+        credit_extra = 1'b1;
+        @(negedge clk);
+        credit_extra = 1'b0;
+        announced++;
+        stretch_used = 1'b1;
+      end
+    end
+    wait_drained(20000);
+  endtask
+
+  task automatic test_credit_cap();
+    mxu_cfg_t c;
+    mxu_block blk;
+    longint counted_at;
+    longint start;
+    longint read_at;
+    int announced;
+    int latency;
+    int lead;
+    int offset;
+    int want;
+    string what;
+    bit offsets_seen [int];
+
+    // AT REST
+    wait_credit_eight("at rest");
+    announce_credits(3);
+    idle(4);
+    announce_credits(1);
+    for (int i = 0; i < 2; i++)
+      enqueue(random_block(applied_cfg));
+    expect_eight_credits(4000, "after credits announced at rest");
+    wait_drained(10000);
+
+    // IN TRAFFIC
+    announce_in_traffic(5, 3, announced);
+    note($sformatf("%0d credits announced in traffic at a count of eight", announced));
+    if (announced < 3)
+      fail($sformatf("only %0d stretches at a count of eight in traffic", announced));
+    wait_credit_eight("after traffic");
+    for (int i = 0; i < 2; i++)
+      enqueue(random_block(applied_cfg));
+    expect_eight_credits(4000, "after credits announced in traffic");
+    wait_drained(10000);
+
+    // IN STALLED TRAFFIC
+    a_stall_pct = 18;
+    b_stall_pct = 18;
+    credit_prompt = 1'b0;
+    credit_pct = 45;
+    announce_in_traffic(5, 3, announced);
+    note($sformatf("%0d credits announced in stalled traffic at a count of eight", announced));
+    if (announced < 3)
+      fail($sformatf("only %0d stretches at a count of eight in stalled traffic", announced));
+    a_stall_pct = 0;
+    b_stall_pct = 0;
+    credit_prompt = 1'b1;
+    credit_pct = 100;
+    wait_credit_eight("after stalled traffic");
+    for (int i = 0; i < 2; i++)
+      enqueue(random_block(applied_cfg));
+    expect_eight_credits(4000, "after credits announced in stalled traffic");
+    wait_drained(10000);
+
+    // FROM A READ TO ITS BEAT
+    // At a count of zero with rows waiting, a credit brings a read on the
+    // edge that counts it.
+    c = make_cfg(0, 0, 0, 0, 8, new_tag());
+    apply_cfg(c);
+    wait_credit_eight("before the latency run");
+    credit_prompt = 1'b0;
+    credit_hold = 1'b1;
+    enqueue(random_block(c));
+    wait_held(8);
+    wait_rows_quiet(40);
+    arrivals.delete();
+    free_one(counted_at);
+    while (arrivals.size() == 0 && cycle - counted_at < 200)
+      @(negedge clk);
+    if (arrivals.size() != 1) begin
+      fail($sformatf("%0d beats came for one credit at a count of zero", arrivals.size()));
+      latency = 0;
+    end else begin
+      latency = int'(arrivals[0] - counted_at);
+      note($sformatf("a beat arrives %0d edges after its read", latency));
+    end
+    credit_hold = 1'b0;
+    wait_drained(5000);
+
+    // ON THE EDGE OF THE FIRST READ
+    // A block from rest is first read a fixed number of edges after its
+    // first A beat is taken, which trial 0 measures. Each later trial
+    // withholds credits and announces one credit, counted a few edges
+    // before, on or after that read. Up to and on it the count is eight, so
+    // the credit is dropped and eight beats come. After it the count is
+    // below eight, so nine come and the receiver takes one of them as paid
+    // for.
+    lead = 0;
+    for (int trial = 0; trial < 7; trial++) begin
+      wait_credit_eight($sformatf("before trial %0d", trial));
+      credit_prompt = 1'b0;
+      credit_hold = 1'b1;
+      blk = random_block(c);
+      start = rows_received;
+      arrivals.delete();
+      enqueue(blk);
+      while (!blk_first_a.exists(blk.id))
+        @(negedge clk);
+      if (trial > 0) begin
+        counted_at = blk_first_a[blk.id] + lead + trial - 4;
+        while (cycle + 1 < counted_at)
+          @(negedge clk);
+        if (cycle + 1 != counted_at)
+          fail($sformatf("trial %0d: the credit could not be timed", trial));
+        credit_extra = 1'b1;
+        @(negedge clk);
+        credit_extra = 1'b0;
+      end
+      while (arrivals.size() == 0)
+        @(negedge clk);
+      read_at = arrivals[0] - latency;
+      want = 8;
+      what = "no credit announced";
+      if (trial == 0) begin
+        lead = int'(read_at - blk_first_a[blk.id]);
+        note($sformatf("a block from rest is first read %0d edges after its first A beat", lead));
+      end else begin
+        offset = int'(counted_at - read_at);
+        offsets_seen[offset] = 1'b1;
+        what = $sformatf("credit counted %0d edges after the first read at a count of eight", offset);
+        if (offset > 0) begin
+          want = 9;
+          prepaid++;
+        end
+      end
+      wait_rows_quiet(60);
+      credit_hold = 1'b0;
+      if (rows_received - start != want) begin
+        fail($sformatf("trial %0d, %s: %0d beats with credits withheld, expected %0d", trial, what,
+                       rows_received - start, want));
+
+        // A core reset restores the count, so that the next trial starts at eight.
+        core_reset();
+        continue;
+      end
+      checks++;
+      wait_drained(5000);
+      if (prepaid != 0)
+        fail("bench fault: a paid-for beat never came");
+      prepaid = 0;
+    end
+    if (!(offsets_seen.exists(-1) && offsets_seen.exists(0) && offsets_seen.exists(1)))
+      fail("the trials missed the edge of the first read");
+    credit_prompt = 1'b1;
+    c = CFG_DEFAULT;
+    c.tag = new_tag();
+    apply_cfg(c);
+  endtask
+
+  // The receiver is reset alone twice while blocks run: once while rows
+  // arrive, and once after a block with beats still held, when the count
+  // is above zero. Each time exactly eight beats must come against the
+  // announced credits.
+  task automatic test_consumer_reset();
+    mxu_block blocks [$];
+    int count_left;
+    longint counted_at;
+
+    // The A feeder stops short of the last chunk of block 2, so that no row
+    // of it can be read before the second reset.
+    credit_prompt = 1'b0;
+    credit_pct = 50;
+    for (int i = 0; i < 5; i++) begin
+      blocks.push_back(random_block(applied_cfg));
+      enqueue(blocks[i]);
+    end
+    a_budget = 3 * blocks[2].k_len / 2 - 4;
+
+    // WHILE ROWS ARRIVE
+    while (!(expected.size() > 0 && expected[0].id == blocks[0].id && expected[0].rows_seen >= 12))
+      @(negedge clk);
+    reset_receiver(6, count_left);
+    expect_receiver_full("after a receiver reset while rows arrive");
+    credit_hold = 1'b0;
+
+    // WITH BEATS HELD AFTER A BLOCK
+    // Once block 1 is complete the receiver frees beats only down to four
+    // held, so that the count is four at the reset.
+    while (!(expected.size() > 0 && expected[0].id == blocks[2].id))
+      @(negedge clk);
+    credit_hold = 1'b1;
+    wait_rows_quiet(20);
+    while (held > 4)
+      free_one(counted_at);
+    idle(2);
+    if (rows_ready != rows_received)
+      fail($sformatf("bench fault: %0d rows on their way at the second receiver reset", rows_ready - rows_received));
+    reset_receiver(6, count_left);
+    if (count_left == 0)
+      fail("the second receiver reset met a count of zero");
+    a_budget = -1;
+    expect_receiver_full("after a receiver reset with the count above zero");
+    credit_hold = 1'b0;
+
+    // LATER BLOCKS
+    wait_drained(20000);
+    for (int i = 0; i < 2; i++)
+      enqueue(random_block(applied_cfg));
+    wait_drained(20000);
+    credit_prompt = 1'b1;
+    credit_pct = 100;
+    note($sformatf("%0d rows thrown away by the receiver, all checked at the pins", rows_discarded));
+    if (rows_discarded == 0)
+      fail("no row arrived during a receiver reset");
+
+    // CREDITS WITHHELD
+    wait_credit_eight("after the receiver resets");
+    for (int i = 0; i < 2; i++)
+      enqueue(random_block(applied_cfg));
+    expect_eight_credits(4000, "after the receiver resets");
+    wait_drained(10000);
+  endtask
+
+  // REVISION reads 0x0102, including in the first cycle the node acts after
+  // a ring reset, and the addresses above it read 0.
+  task automatic test_revision();
+    int id;
+    int first_id;
+    int first_acted;
+    bit acted;
+    bit [15:0] answer;
+    bit [15:0] applied;
+
+    ring_noise_pct = 20;
+    ring_read(REG_APPLIED, applied);
+
+    // REGISTER MAP
+    expect_reg(REG_REVISION, 16'hFFFF, REVISION, "REVISION");
+    for (int addr = 6; addr < 16; addr++)
+      expect_reg(addr, 16'hFFFF, 16'h0000, "unused register");
+    ring_send(1'b1, ring_word(CMD_READ, REG_REVISION, node_id, 16'hFFFF), id);
+    ring_wait(id, acted, answer);
+    if (answer != REVISION)
+      fail($sformatf("REVISION read with data bits set gives %04h", answer));
+    else
+      checks++;
+
+    // WRITES ARE IGNORED
+    ring_write(REG_FORMAT, 16'h0A5C);
+    ring_write(REG_KLEN, 16'h0013);
+    ring_write(REG_REVISION, 16'hFFFF);
+    ring_write(REG_REVISION, 16'h0000);
+    expect_reg(REG_REVISION, 16'hFFFF, REVISION, "REVISION after writes");
+    ring_send(1'b1, ring_word(CMD_WRITE, REG_REVISION, node_id, 16'h5AA5), id);
+    ring_send(1'b1, ring_word(CMD_READ, REG_REVISION, node_id, 16'h0), id);
+    ring_wait(id, acted, answer);
+    if (answer != REVISION)
+      fail($sformatf("REVISION read right after a write to it gives %04h", answer));
+    else
+      checks++;
+    expect_reg(REG_FORMAT, 16'hFFFF, 16'h0A5C, "FORMAT after writes to REVISION");
+    expect_reg(REG_KLEN, 16'hFFFF, 16'h0013, "KLEN after writes to REVISION");
+    expect_reg(REG_APPLIED, 16'hFFFF, applied, "APPLIED after writes to REVISION");
+    idle(40);
+    expect_reg(REG_STATUS, 16'hFFFF, 16'h0001, "STATUS after writes to REVISION");
+
+    // FIRST CYCLE AFTER A RING RESET
+    // Reads go out back to back from three cycles before the reset pin
+    // rises. Those that meet the reset are dropped, not forwarded, and the
+    // first one taken must already see 0x0102.
+    ring_noise_pct = 0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (7) @(negedge ring_clk);
+    first_id = ring_next_id;
+    for (int i = 0; i < 14; i++)
+      ring_send(1'b1, ring_word(CMD_READ, REG_REVISION, node_id, 16'h0), id);
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_wait(id, acted, answer);
+    first_acted = -1;
+    for (int i = first_id; i <= id; i++) begin
+      if (ring_acted[i]) begin
+        if (first_acted < 0) begin
+          first_acted = i - first_id;
+          if (ring_answer[i] != REVISION)
+            fail($sformatf("REVISION reads %04h in the first cycle the node acts after a ring reset", ring_answer[i]));
+          else
+            checks++;
+        end
+      end else if (first_acted >= 0) begin
+        fail($sformatf("read %0d after the ring reset dropped after an earlier one was taken", i - first_id));
+      end
+    end
+    if (first_acted < 0)
+      fail("no read taken after the ring reset");
+    else
+      note($sformatf("reads 0 to %0d were dropped, and read %0d, sent on ring edge %0d after the reset pin rose, was the first taken",
+                     first_acted - 1, first_acted, first_acted - 2));
+    if (first_acted < 3)
+      fail($sformatf("read %0d, sent during the ring reset, was taken", first_acted));
+    expect_reg(REG_REVISION, 16'hFFFF, REVISION, "REVISION after the ring reset");
+    expect_reg(REG_FORMAT, 16'hFFFF, 16'h0000, "FORMAT after the ring reset");
+  endtask
+
   // ---------------------------------------------------------------------------
   // RUN
   // ---------------------------------------------------------------------------
@@ -1868,6 +2366,7 @@ module mxu_tb;
 
   // Options and generators are set up before any clock runs.
   initial begin
+    int part_start = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1886,20 +2385,37 @@ module mxu_tb;
     join_none
     #1;
     power_up();
-    case (test_name)
-      "workload": test_workload(1'b0);
-      "stalled": test_workload(1'b1);
-      "small_k": test_small_k();
-      "long_k": test_long_k();
-      "formats": test_formats();
-      "mixed": test_mixed();
-      "specials": test_specials();
-      "cases": run_cases_file();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "config_traffic": test_config_traffic();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // A run may name several tests, separated by commas, each of which
+    // starts from power-up.
+    run_name = test_name;
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i == run_name.len() || run_name[i] == ",") begin
+        if (part_start > 0)
+          restart();
+        test_name = run_name.substr(part_start, i - 1);
+        test_errors = 0;
+        part_start = i + 1;
+        case (test_name)
+          "workload": test_workload(1'b0);
+          "stalled": test_workload(1'b1);
+          "small_k": test_small_k();
+          "long_k": test_long_k();
+          "formats": test_formats();
+          "mixed": test_mixed();
+          "specials": test_specials();
+          "cases": run_cases_file();
+          "core_reset": test_core_reset();
+          "ring_reset": test_ring_reset();
+          "config_traffic": test_config_traffic();
+          "credit_cap": test_credit_cap();
+          "consumer_reset": test_consumer_reset();
+          "revision": test_revision();
+          default: fail($sformatf("unknown test %s", test_name));
+        endcase
+      end
+    end
+    test_name = run_name;
     finish_run();
   end
 
