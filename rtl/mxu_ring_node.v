@@ -122,6 +122,8 @@ module mxu_ring_node (
     end
 
     // READ AND FORWARD
+    localparam [15:0] REVISION = 16'h0102;    // major, minor
+
     reg [15:0] read_value;
 
     always @(*) begin
@@ -130,6 +132,7 @@ module mxu_ring_node (
             4'd1: read_value = {8'd0, klen};
             4'd3: read_value = {13'd0, refused, pending_full | transfer_open, valid_sync};
             4'd4: read_value = applied;
+            4'd5: read_value = REVISION;
             default: read_value = 16'd0;
         endcase
     end

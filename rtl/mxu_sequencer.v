@@ -92,7 +92,11 @@ module mxu_sequencer (
     wire [3:0] shadow_next = shadow_write | (shadow_full & ~shadow_read);
     wire [4:0] mirror_last_next = go ? {mirror_last[3:0], pop & last_chunk} : mirror_last;
     wire [9:0] mirror_group_next = go ? {mirror_group[7:0], group} : mirror_group;
-    wire [3:0] credits_next = credits - {3'd0, read} + {3'd0, credit_port};
+    // A credit at a count of eight is dropped, with or without a beat
+    // leaving, because the consumer owes none then. Counts above eight never
+    // occur, so the top bit stands for eight.
+    wire       credit_taken = credit_port & ~credits[3];
+    wire [3:0] credits_next = credits - {3'd0, read} + {3'd0, credit_taken};
 
     always @(posedge clk) begin
         if (reset) begin
