@@ -8,6 +8,13 @@ TOP_CONFIG := flow/top/config.mk
 TOP_SDC := constraints/$(TOP).sdc
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
+TOP_BASE := $(TOP_BUILD)/base
+TOP_PATCH_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/patch
+
+# The layout is built from release 1.1's netlist, so that an RTL change
+# reaches it only through the metal-only patch below. A base-layer build
+# from the current RTL sets TOP_LAYOUT_NETLIST to $(TOP_NETLIST).
+TOP_LAYOUT_NETLIST ?= flow/top/base/$(TOP).v
 TOP_THREADS ?= 6
 
 TOP_TILE_VIEWS ?= build/mxu_tile/views_final
@@ -47,12 +54,15 @@ $(TOP_STAMPS)/$(1).sum: $(2) FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-signoff top-check top-image top-image-routed top-congestion
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-base top-patch top-final top-signoff top-check top-image \
+	top-image-routed top-congestion
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/$(TOP)_floorplan.def
 top-place: $(TOP_BUILD)/$(TOP)_placed.def
 top-cts: $(TOP_BUILD)/$(TOP)_cts.txt
 top-route: $(TOP_RESULTS)/5_4_eco.odb
+top-base: $(TOP_BASE)/$(TOP)_final.def
+top-patch: $(TOP_PATCH_RESULTS)/5_route.odb
 top-final: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds
 
 # SYNTHESIS
@@ -67,7 +77,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.sum
 
 # FLOORPLAN
 # The netlist and constraints take the place of the flow's own synthesis.
-TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE_LEF) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) \
+TOP_FLOORPLAN_INPUTS := $(TOP_LAYOUT_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE_LEF) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) \
 	flow/top/outline.tcl flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl
 
 $(TOP_RESULTS)/2_floorplan.odb: private THREADS = $(TOP_THREADS)
@@ -75,7 +85,7 @@ $(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_DONT_USE)))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sum
 	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_LAYOUT_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-1_synth do-floorplan,$(TOP_BUILD)/floorplan.log)
 
@@ -152,15 +162,82 @@ $(eval $(call top_stamp,final,$(TOP_RESULTS)/5_4_eco.odb $(TOP_TILE_GDS) $(TOP_C
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sum
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-finish do-gds,$(TOP_BUILD)/final.log)
 
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb ;
+
+# The base layout's DEF is where the patch's frozen check starts.
+$(TOP_BASE)/$(TOP)_final.def: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $@
+
+# METAL-ONLY PATCH
+# The function change of release 1.2, built from spare cells on the routed
+# base and routed again in metal (flow/top/patch.tcl, with the change in
+# flow/top/patch_1_2.tcl). The finishing steps then run on the patched
+# database as a flow variant of their own.
+TOP_PATCH := flow/top/patch_1_2.tcl
+TOP_CHANGED := $(TOP_BUILD)/changed_points
+
+# The registers whose next state differs between the layout's netlist and
+# the current RTL's, which the patch must reach and nothing else.
+$(TOP_CHANGED)/changed.txt: private THREADS = $(TOP_THREADS)
+$(TOP_CHANGED)/changed.txt: $(TOP_LAYOUT_NETLIST) $(TOP_NETLIST) tools/changed_points.py
+	@$(call changed_points,$(TOP_LAYOUT_NETLIST),$(TOP_NETLIST),\
+		$(call asap7_libs,SS,LVT SLVT RVT) $(abspath $(TOP_TILE_SLOW)),$(TOP_CHANGED))
+	@echo "registers changed: $$(wc -l < $@)"; cat $@
+
+$(TOP_PATCH_RESULTS)/5_route.odb: private THREADS = $(TOP_THREADS)
+$(eval $(call top_stamp,patch,$(TOP_RESULTS)/6_1_fill.odb $(TOP_SDC) $(TOP_CHANGED)/changed.txt flow/top/patch.tcl $(TOP_PATCH) \
+	tools/wiring_check.tcl,))
+
+$(TOP_PATCH_RESULTS)/5_route.odb: $(TOP_STAMPS)/patch.sum
+	mkdir -p $(@D)
+	@$(call pnr_script,flow/top/patch.tcl,$(TOP_BUILD)/patch.log,\
+		$(TOP_STAGE_VARS) PATCH_DB=$(TOP_RESULTS)/6_1_fill.odb PATCH_CHANGE=$(TOP_PATCH) PATCH_POINTS=$(TOP_CHANGED)/changed.txt \
+		PATCH_LAYERS=M2-M7 PATCH_WIRING_CHECK=tools/wiring_check.tcl PATCH_DRC=$(TOP_BUILD)/patch_drc.rpt \
+		PATCH_REPORT=$(TOP_BUILD)/patch.txt PATCH_OUT=$@)
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_PATCH_RESULTS)/5_route.sdc
+	@cat $(TOP_BUILD)/patch.txt
+
+$(TOP_PATCH_RESULTS)/6_final.odb: private THREADS = $(TOP_THREADS)
+$(eval $(call top_stamp,final_patch,$(TOP_PATCH_RESULTS)/5_route.odb $(TOP_TILE_GDS) $(TOP_CONFIG) flow/top/layer_rc.tcl,$(TOP_DONT_USE)))
+
+$(TOP_PATCH_RESULTS)/6_final.odb: $(TOP_STAMPS)/final_patch.sum
+	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),FLOW_VARIANT=patch do-finish do-gds,$(TOP_BUILD)/final_patch.log)
+
 $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds: private THREADS = $(TOP_THREADS)
-$(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds &: $(TOP_RESULTS)/6_final.odb flow/top/report_stage.tcl flow/top/clock_report.tcl
-	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/$(TOP)_final.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/$(TOP).gds
+$(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds &: $(TOP_PATCH_RESULTS)/6_final.odb $(TOP_BASE)/$(TOP)_final.def \
+		flow/top/report_stage.tcl flow/top/clock_report.tcl
+	cp $(TOP_PATCH_RESULTS)/6_final.def $(TOP_BUILD)/$(TOP)_final.def
+	cp $(TOP_PATCH_RESULTS)/6_final.gds $(TOP_BUILD)/$(TOP).gds
+	python3 flow/top/patch_wires.py --start $(TOP_BASE)/$(TOP)_final.def --final $(TOP_BUILD)/$(TOP)_final.def \
+		--out $(TOP_BUILD)/patch_wires.txt
 	@$(call pnr_script,flow/top/report_stage.tcl,$(TOP_BUILD)/final_report.log,\
-		$(TOP_STAGE_VARS) TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_STAGE_SDC=$(TOP_SDC) TOP_PROPAGATED=1 \
-		TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_REPORT=$(TOP_BUILD)/final.txt \
+		$(TOP_STAGE_VARS) TOP_DB=$(TOP_PATCH_RESULTS)/6_final.odb TOP_STAGE_SDC=$(TOP_SDC) TOP_PROPAGATED=1 \
+		TOP_SPEF=$(TOP_PATCH_RESULTS)/6_final.spef TOP_REPORT=$(TOP_BUILD)/final.txt \
 		TOP_PATHS=$(TOP_BUILD)/final_paths.rpt TOP_CLOCKS=$(TOP_BUILD)/final_clocks.rpt)
 	@cat $(TOP_BUILD)/final.txt
+
+# NEXT BASE-LAYER BUILD
+# The current RTL through placement, the tree and global routing, in a
+# folder of its own, to show that a new base-layer build still closes. The
+# stage's own report gives timing with the global routes' parasitics, the
+# stage report with wires estimated from placement.
+TOP_NEXT_BUILD ?= build/mxu_top_next
+
+.PHONY: top-next-grt top-next-grt-stage
+top-next-grt:
+	$(MAKE) --no-print-directory TOP_BUILD=$(TOP_NEXT_BUILD) TOP_LAYOUT_NETLIST=$(TOP_NEXT_BUILD)/synth/$(TOP).v top-cts
+	$(MAKE) --no-print-directory TOP_BUILD=$(TOP_NEXT_BUILD) TOP_LAYOUT_NETLIST=$(TOP_NEXT_BUILD)/synth/$(TOP).v top-next-grt-stage
+
+top-next-grt-stage: private THREADS = $(TOP_THREADS)
+top-next-grt-stage:
+	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-5_1_grt,$(TOP_BUILD)/global_route.log)
+	grep -E '^(tns max|wns max|worst slack)' $(TOP_BUILD)/reports/asap7/$(TOP)/base/5_global_route.rpt \
+		> $(TOP_BUILD)/global_route.txt
+	@$(call pnr_script,flow/top/report_stage.tcl,$(TOP_BUILD)/global_route_report.log,\
+		$(TOP_STAGE_VARS) TOP_DB=$(TOP_RESULTS)/5_1_grt.odb TOP_STAGE_SDC=$(TOP_SDC) TOP_PROPAGATED=1 \
+		TOP_REPORT=$(TOP_BUILD)/global_route_stage.txt TOP_PATHS=$(TOP_BUILD)/global_route_paths.rpt)
+	@cat $(TOP_BUILD)/global_route.txt $(TOP_BUILD)/global_route_stage.txt
 
 # SIGN-OFF
 # After a change that moves the figures, TOP_SIGNOFF_ARGS=--record renews the
@@ -181,7 +258,20 @@ doc/images/$(TOP)_placed.png: $(TOP_BUILD)/$(TOP)_placed.def flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=640 IMAGE_FILE=$(abspath $@) \
 		openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1
 
-top-image-routed: doc/images/$(TOP)_routed.png doc/images/$(TOP)_spares_northwest.png
+top-image-routed: doc/images/$(TOP)_routed.png doc/images/$(TOP)_spares_northwest.png \
+	doc/images/$(TOP)_patch_north.png doc/images/$(TOP)_patch_south.png
+
+# Close views of the metal-only patch, with its wires alone: the credit rule
+# beside the sequencer and REVISION beside the ring node.
+doc/images/$(TOP)_patch_north.png: $(TOP_BUILD)/$(TOP)_final.def flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=640 IMAGE_AREA='20 333 60 351' \
+		IMAGE_PATCH=1 IMAGE_FILE=$(abspath $@) openroad -no_init -no_splash -exit flow/top/image.tcl \
+		> $(TOP_BUILD)/image_patch_north.log 2>&1
+
+doc/images/$(TOP)_patch_south.png: $(TOP_BUILD)/$(TOP)_final.def flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=640 IMAGE_AREA='36 0 90 22' \
+		IMAGE_PATCH=1 IMAGE_FILE=$(abspath $@) openroad -no_init -no_splash -exit flow/top/image.tcl \
+		> $(TOP_BUILD)/image_patch_south.log 2>&1
 
 # The northwest corner, 60 um a side: the sequencer's three spare groups and
 # one of the west strip's, on the placed cells.
