@@ -20,7 +20,7 @@ CHECK_CLOCK_CORNERS ?= SS
 # (CHECK_TILE_SIGNOFF, CHECK_TOP_SIGNOFF), else from the flow's routed
 # results, else from its placed database with estimated parasitics.
 CHECK_TILE_RESULTS := build/mxu_tile/results/asap7/mxu_tile/base
-CHECK_TOP_RESULTS := build/mxu_top/results/asap7/mxu_top/base
+CHECK_TOP_RESULTS := build/mxu_top/results/asap7/mxu_top/patch
 CHECK_PLACED := $(CHECK_BUILD)/placed
 
 # $(call check_level,signoff folder,results folder,name) gives the netlist and
@@ -43,7 +43,7 @@ $(CHECK_PLACED)/mxu_tile.spef: $(CHECK_TILE_RESULTS)/3_place.odb checks/placed_p
 	@mkdir -p $(CHECK_PLACED)
 	@$(call check_export,mxu_tile,$<)
 
-$(CHECK_PLACED)/mxu_top.spef: $(CHECK_TOP_RESULTS)/3_place.odb checks/placed_parasitics.tcl
+$(CHECK_PLACED)/mxu_top.spef: build/mxu_top/results/asap7/mxu_top/base/3_place.odb checks/placed_parasitics.tcl
 	@mkdir -p $(CHECK_PLACED)
 	@$(call check_export,mxu_top,$<)
 
@@ -96,8 +96,10 @@ CHECK_RESULTS_mxu_tile := $(CHECK_TILE_RESULTS)
 CHECK_RESULTS_mxu_top := $(CHECK_TOP_RESULTS)
 
 # $(call spares_check,level,database,stage)
+SPARES_USED_mxu_top := build/mxu_top/patch.txt
+
 spares_check = mkdir -p $(CHECK_BUILD) && \
-	SPARES_DB=$(2) SPARES_GROUPS=$(SPARES_GROUPS_$(1)) SPARES_STAGE=$(3) \
+	SPARES_DB=$(2) SPARES_GROUPS=$(SPARES_GROUPS_$(1)) SPARES_STAGE=$(3) SPARES_USED=$(if $(filter final,$(3)),$(SPARES_USED_$(1))) \
 	SPARES_REPORT=$(CHECK_BUILD)/spares_$(1)_$(3).txt $(PNR_EXE) -no_init -exit checks/spares.tcl \
 	> $(CHECK_BUILD)/spares_$(1)_$(3).log 2>&1; status=$$?; \
 	cat $(CHECK_BUILD)/spares_$(1)_$(3).txt 2>/dev/null || tail -5 $(CHECK_BUILD)/spares_$(1)_$(3).log; \

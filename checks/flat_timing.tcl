@@ -20,6 +20,23 @@ puts $report "setup_failing_endpoints $setup_failing"
 puts $report "hold_wns_ps [format %.1f $hold]"
 puts $report "hold_tns_ps [format %.1f $hold_total]"
 puts $report "hold_failing_endpoints $hold_failing"
+# PATCHED PATHS
+# The worst path each way through every net of the metal-only patch.
+foreach net [get_nets -quiet patch_*] {
+    set name [get_full_name $net]
+    set line "patched $name"
+    foreach {kind delay} {setup max hold min} {
+        set ends [find_timing_paths -through $net -path_delay $delay]
+        if {[llength $ends] == 0} {
+            fail "no $kind path through $name"
+        }
+        set end [lindex $ends 0]
+        append line [format " %s_ps %.1f (%s to %s)" $kind [get_property $end slack] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    puts $report $line
+    puts $line
+}
 close $report
 
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \

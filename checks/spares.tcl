@@ -126,6 +126,8 @@ foreach group $groups {
 
 # CONNECTIONS
 set clock_port clk
+set free [dict create]
+set used [dict create]
 set registers 0
 set on_chain 0
 foreach key [array names found] {
@@ -146,8 +148,10 @@ foreach key [array names found] {
                 continue
             }
             lassign [source_of [[$inst findITerm D] getNet]] source driver
-            if {$source ne "tie" || ![string match spare_g${group}_tie_* $driver]} {
-                fail "$name/D is not on its group's tie net ($source $driver)"
+            if {$source eq "tie" && [string match spare_g${group}_tie_* $driver]} {
+                dict lappend free $group $name
+            } else {
+                dict lappend used $group $name
             }
             lassign [source_of [[$inst findITerm CLK] getNet]] source driver
             if {$source ne "port" || $driver ne $clock_port} {
@@ -173,20 +177,57 @@ foreach key [array names found] {
             }
             continue
         }
+        # A free gate has every input on its group's tie net and no load, a
+        # used one no input on a tie net and a load.
+        set inputs 0
+        set tied 0
+        set loaded 0
         foreach term [$inst getITerms] {
             if {[$term isInputSignal]} {
+                incr inputs
                 lassign [source_of [$term getNet]] source driver
-                if {$source ne "tie" || ![string match spare_g${group}_tie_* $driver]} {
-                    fail "$name/[[$term getMTerm] getName] is not on its group's tie net ($source $driver)"
+                if {$source eq "tie" && [string match spare_g${group}_tie_* $driver]} {
+                    incr tied
                 }
             } elseif {[$term isOutputSignal]} {
                 set net [$term getNet]
                 if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                    fail "$name/[[$term getMTerm] getName] drives a load"
+                    set loaded 1
                 }
             }
         }
+        if {$tied == $inputs && !$loaded} {
+            dict lappend free $group $name
+        } elseif {$tied == 0 && $loaded} {
+            dict lappend used $group $name
+        } else {
+            fail "$name is neither free nor used ($tied of $inputs inputs tied, [expr {$loaded ? "" : "no "}]load)"
+        }
     }
+}
+
+# USED AND FREE
+# The spares that a metal-only patch took, as its report lists them
+# (SPARES_USED); with none named, every spare must be free.
+set expected {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set stream [open $::env(SPARES_USED)]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line {^spares used \d+: (.*)$} $text -> names]} {
+        fail "no list of used spares in $::env(SPARES_USED)"
+    }
+    set expected [lsort [split [string map {", " " "} $names] " "]]
+}
+set found_used [lsort [concat {*}[dict values $used]]]
+if {$found_used ne $expected} {
+    fail "used spares [join $found_used {, }] differ from the patch's [join $expected {, }]"
+}
+foreach group $groups {
+    set group_used [expr {[dict exists $used $group] ? [llength [dict get $used $group]] : 0}]
+    set group_free [expr {[dict exists $free $group] ? [llength [dict get $free $group]] : 0}]
+    puts $report [format "group %s used %d free %d%s" $group $group_used $group_free \
+        [expr {$group_used ? " ([join [dict get $used $group] {, }])" : ""}]]
 }
 
 # FIGURES
@@ -213,6 +254,7 @@ foreach inst [$block getInsts] {
 }
 
 puts $report [format "spare_groups %d" [llength $groups]]
+puts $report [format "spares_used %d, free %d" [llength $found_used] [expr {$spare_count - [llength $found_used]}]]
 set logic_count [expr {$cell_count - $tap_count}]
 puts $report [format "spare_cells %d of %d cells without tap cells (%.2f%%)" $spare_count $logic_count \
     [expr {$logic_count ? 100.0 * $spare_count / $logic_count : 0}]]

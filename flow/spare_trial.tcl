@@ -13,15 +13,28 @@ global_route -start_incremental
 
 set touched {}
 set new_nets {}
+set taken {}
 set groups [lsort -unique [lmap inst [get_cells spare_g*] {
     regsub {^(spare_g\d+)_.*} [get_full_name $inst] {\1}
 }]]
 foreach group $groups {
     set gates {}
+    # Spares that a metal-only change has already taken are left out.
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[string match ${group}_* $name] && ![regexp {_(tie|reg)_\d+$} $name]} {
+        if {![string match ${group}_* $name] || [regexp {_(tie|reg)_\d+$} $name]} {
+            continue
+        }
+        set free 1
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && ![string match ${group}_tie_* [[$term getNet] getName]]} {
+                set free 0
+            }
+        }
+        if {$free} {
             lappend gates $inst
+        } else {
+            lappend taken $name
         }
     }
     set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
@@ -117,7 +130,7 @@ foreach file [list $::env(TRIAL_DRC) $::env(TRIAL_DRC).check] {
     incr violations [regexp -all -line {^\s*violation type} [read $stream]]
     close $stream
 }
-puts $report "groups [llength $groups]"
+puts $report "groups [llength $groups], spares already used [llength $taken]"
 puts $report "new nets [llength $new_nets], tie nets rerouted [llength [lsort -unique $touched]]"
 puts $report "unrouted $unrouted"
 puts $report "router violations $violations (last pass and check_drc), wiring faults $wiring_faults"

@@ -7,6 +7,10 @@ HANDOFF_WORK ?= build/handoff_work
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN ?=
 
+# The manifest marks each view as changed or not against this release's.
+HANDOFF_PREVIOUS ?= runs/019-handoff-manifest.txt
+HANDOFF_PREVIOUS_NAME ?= release 1.1
+
 # The plain sessions read the kit's stock clock gate models, which the
 # sign-off run reads with one timing condition removed, and may take
 # another reference register next to the same mean, so a figure can move
@@ -24,7 +28,7 @@ HANDOFF_TILE_VIEWS ?= build/mxu_tile/views_final
 HANDOFF_TILE_GDS ?= build/mxu_tile/mxu_tile.gds
 HANDOFF_TILE_SIGNOFF ?= build/signoff/mxu_tile
 HANDOFF_TOP_GDS ?= build/mxu_top/mxu_top.gds
-HANDOFF_TOP_DB ?= build/mxu_top/results/asap7/mxu_top/base/6_final.odb
+HANDOFF_TOP_DB ?= build/mxu_top/results/asap7/mxu_top/patch/6_final.odb
 HANDOFF_TOP_SIGNOFF ?= build/signoff/mxu_top
 HANDOFF_TILE_DEF ?= build/mxu_tile/mxu_tile_final.def
 HANDOFF_TOP_DEF ?= build/mxu_top/mxu_top_final.def
@@ -181,4 +185,5 @@ handoff-check: handoff-views handoff-sdc handoff-scan handoff-spares handoff-tim
 	python3 flow/handoff/manifest.py --handoff $(HANDOFF) --out $(HANDOFF)/manifest.txt \
 		--top-signoff $(HANDOFF_TOP_SIGNOFF) --tile-signoff $(HANDOFF_TILE_SIGNOFF) \
 		--expect $(HANDOFF_EXPECTED) --source $(HANDOFF_SOURCES) \
-		--constraints top=$(HANDOFF_TOP_SDC) tile=$(HANDOFF_TILE_SDC) $(if $(HANDOFF_RUN),--run '$(HANDOFF_RUN)')
+		--constraints top=$(HANDOFF_TOP_SDC) tile=$(HANDOFF_TILE_SDC) $(if $(HANDOFF_RUN),--run '$(HANDOFF_RUN)') \
+		--previous $(HANDOFF_PREVIOUS) --previous-name '$(HANDOFF_PREVIOUS_NAME)'

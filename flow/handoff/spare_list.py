@@ -48,8 +48,29 @@ def main():
 
     if not cells:
         failures.append("no spare cell")
+
+    # A spare that a metal-only change took has an input off its group's tie
+    # nets; it leaves the list of free cells.
+    used = set()
+    start = text.find("\nNETS")
+    end = text.find("END NETS", start)
+    if start < 0 or end < 0:
+        sys.exit(f"{args.def_file}: no NETS section")
+    for entry in text[start:end].split(";"):
+        head = re.match(r"\s*-\s+(\S+)", entry)
+        if not head:
+            continue
+        net = head.group(1).replace("\\", "")
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry):
+            inst = inst.replace("\\", "")
+            named = NAME.match(inst)
+            if not named or named.group(2) == "tie" or pin in ("Y", "QN", "CLK", "SE", "SI"):
+                continue
+            if not re.match(rf"spare_g{named.group(1)}_tie_\d+_net$", net):
+                used.add(inst)
+    free = [cell for cell in cells if cell[3] not in used]
     groups = defaultdict(list)
-    for cell in cells:
+    for cell in free:
         groups[cell[0]].append(cell)
 
     lines = [
@@ -58,8 +79,9 @@ def main():
         f"# def_sha256 {checksum}",
         "# Gate inputs and register D are on the group's tie-low nets spare_gNN_tie_<k>_net,",
         "# gate outputs are open; registers are on the clock tree and on a scan chain.",
+        f"# Used by a metal-only change and left out: {', '.join(sorted(used)) if used else 'none'}",
         "",
-        "# group  cells  x_um      y_um   (middle of the group's cells)",
+        "# group  cells  x_um      y_um   (middle of the group's free cells)",
     ]
     for group in sorted(groups):
         members = groups[group]
@@ -67,14 +89,14 @@ def main():
         y = sum(cell[6] for cell in members) / len(members)
         lines.append(f"g{group:02d}     {len(members):5d}  {x:8.3f}  {y:8.3f}")
     lines += ["", "# cell                    kind   master                    x_um      y_um      orient"]
-    for cell in sorted(cells):
+    for cell in sorted(free):
         group, kind, index, name, master, x, y, orient = cell
         lines.append(f"{name:24s}  {kind:5s}  {master:24s}  {x:8.3f}  {y:8.3f}  {orient}")
     lines.append("")
-    lines.append(f"{len(cells)} spare cells in {len(groups)} groups")
+    lines.append(f"{len(free)} free spare cells in {len(groups)} groups, {len(used)} used")
     lines += [f"FAIL {failure}" for failure in failures]
     open(args.out, "w").write("\n".join(lines) + "\n")
-    print(f"{args.level}: {len(cells)} spare cells in {len(groups)} groups" + ("" if not failures else f", {len(failures)} failures"))
+    print(f"{args.level}: {len(free)} free spare cells in {len(groups)} groups, {len(used)} used" + ("" if not failures else f", {len(failures)} failures"))
     return 1 if failures else 0
 
 
