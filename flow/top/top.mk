@@ -264,12 +264,12 @@ top-image-routed: doc/images/$(TOP)_routed.png doc/images/$(TOP)_spares_northwes
 # Close views of the metal-only patch, with its wires alone: the credit rule
 # beside the sequencer and REVISION beside the ring node.
 doc/images/$(TOP)_patch_north.png: $(TOP_BUILD)/$(TOP)_final.def flow/top/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=640 IMAGE_AREA='20 333 60 351' \
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=1000 IMAGE_AREA='27 340 47 349' \
 		IMAGE_PATCH=1 IMAGE_FILE=$(abspath $@) openroad -no_init -no_splash -exit flow/top/image.tcl \
 		> $(TOP_BUILD)/image_patch_north.log 2>&1
 
 doc/images/$(TOP)_patch_south.png: $(TOP_BUILD)/$(TOP)_final.def flow/top/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=640 IMAGE_AREA='36 0 90 22' \
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=1200 IMAGE_AREA='40 0 86 9' \
 		IMAGE_PATCH=1 IMAGE_FILE=$(abspath $@) openroad -no_init -no_splash -exit flow/top/image.tcl \
 		> $(TOP_BUILD)/image_patch_south.log 2>&1
 
