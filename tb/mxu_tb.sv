@@ -2052,7 +2052,7 @@ module mxu_tb;
     longint read_at;
     int announced;
     int latency;
-    int lead;
+    int first_read;
     int offset;
     int want;
     string what;
@@ -2131,7 +2131,7 @@ module mxu_tb;
     // the credit is dropped and eight beats come. After it the count is
     // below eight, so nine come and the receiver takes one of them as paid
     // for.
-    lead = 0;
+    first_read = 0;
     for (int trial = 0; trial < 7; trial++) begin
       wait_credit_eight($sformatf("before trial %0d", trial));
       credit_prompt = 1'b0;
@@ -2143,7 +2143,7 @@ module mxu_tb;
       while (!blk_first_a.exists(blk.id))
         @(negedge clk);
       if (trial > 0) begin
-        counted_at = blk_first_a[blk.id] + lead + trial - 4;
+        counted_at = blk_first_a[blk.id] + first_read + trial - 4;
         while (cycle + 1 < counted_at)
           @(negedge clk);
         if (cycle + 1 != counted_at)
@@ -2158,8 +2158,8 @@ module mxu_tb;
       want = 8;
       what = "no credit announced";
       if (trial == 0) begin
-        lead = int'(read_at - blk_first_a[blk.id]);
-        note($sformatf("a block from rest is first read %0d edges after its first A beat", lead));
+        first_read = int'(read_at - blk_first_a[blk.id]);
+        note($sformatf("a block from rest is first read %0d edges after its first A beat", first_read));
       end else begin
         offset = int'(counted_at - read_at);
         offsets_seen[offset] = 1'b1;
