@@ -7,8 +7,10 @@ HANDOFF_WORK ?= build/handoff_work
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN ?=
 
-# The manifest marks each view as changed or not against this release's.
-HANDOFF_PREVIOUS ?= runs/019-handoff-manifest.txt
+# The manifest marks each view as changed or not against the content
+# checksums of this release's hand-off. handoff-check writes those of the
+# new hand-off to $(HANDOFF_WORK)/content.txt, for the next release.
+HANDOFF_PREVIOUS ?= runs/019-handoff-content.txt
 HANDOFF_PREVIOUS_NAME ?= release 1.1
 
 # The plain sessions read the kit's stock clock gate models, which the
@@ -187,3 +189,6 @@ handoff-check: handoff-views handoff-sdc handoff-scan handoff-spares handoff-tim
 		--expect $(HANDOFF_EXPECTED) --source $(HANDOFF_SOURCES) \
 		--constraints top=$(HANDOFF_TOP_SDC) tile=$(HANDOFF_TILE_SDC) $(if $(HANDOFF_RUN),--run '$(HANDOFF_RUN)') \
 		--previous $(HANDOFF_PREVIOUS) --previous-name '$(HANDOFF_PREVIOUS_NAME)'
+	python3 flow/handoff/manifest.py --handoff $(HANDOFF) --out $(HANDOFF)/manifest.txt \
+		--top-signoff $(HANDOFF_TOP_SIGNOFF) --tile-signoff $(HANDOFF_TILE_SIGNOFF) --expect $(HANDOFF_EXPECTED) \
+		$(if $(HANDOFF_RUN),--run '$(HANDOFF_RUN)') --content-list $(HANDOFF_WORK)/content.txt
