@@ -41,6 +41,6 @@ mxu_top,period_ns,0.833
 mxu_top,power_mw,243.233
 mxu_top,setup_slack_ns,0.079022
 mxu_top,stalled_run_identical,0
-mxu_top,synth_cells,12199
+mxu_top,synth_cells,12232
 mxu_top,timed_endpoints,34784
-mxu_top,wire_length_um,333529
+mxu_top,wire_length_um,333688
