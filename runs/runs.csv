@@ -53,3 +53,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 018,2026-12-21,7b4453e,top,final,86.8,0.0,12.0,0,,28558,4298.1,16.2,spare registers on their strip's register branch: sign-off --only slack hold +5.6 ps and setup +79.0 ps; flat insertion 492.3 ps skew 48.0 ps at SS
 019,2026-12-21,7b4453e,tile,signoff,10.1,0.0,6.1,0,0,21501,3395.7,58.9,release 1.1 run from a clean checkout with --record: SIGNOFF PASS; spares 304 cells in 16 groups; power 14.20 mW; IR 0.29%
 019,2026-12-21,7b4453e,top,signoff,79.0,0.0,5.6,0,0,28558,4298.1,,release 1.1 run from a clean checkout with --record: SIGNOFF PASS; spares 380 cells in 20 groups; IR 1.06% VDD 1.22% VSS; insertion 492.3 ps skew 48.0 ps; latest T0 336.6 ps; port registers within 28.1 ps of the mean; 5540 s for make signoff
+020,2026-12-21,40a5995,top,patch,86.8,0.0,12.0,0,0,28558,4298.1,16.2,"release 1.1's routed top with release 1.2's metal-only patch: 9 spares used, 22 nets touched, 263 nets with changed wires; sign-off --only frozen equiv rtl slack PASS, setup +79.0 ps hold +5.6 ps; patched paths +332.5 ps setup SS, +20.8 ps hold FF at worst"
+020,2026-12-21,40a5995,top,global_route,75.6,0.0,,,,27721,4209.8,,"changed RTL through global routing in build/mxu_top_next (flow report); release 1.1's base +56.1 ps at the same stage"
+021,2026-12-21,40a5995,tile,signoff,10.1,0.0,6.1,0,0,21501,3395.7,58.9,"release 1.2 run from a clean checkout without --record: SIGNOFF PASS, record check against release 1.1 passed; layout equal to release 1.1's byte for byte"
+021,2026-12-21,40a5995,top,signoff,79.0,0.0,5.6,0,0,28558,4298.1,,"release 1.2 run from a clean checkout without --record: SIGNOFF PASS with [frozen] (0 cells changed, 262 nets rerouted), record check 25 of 25; synth_cells and wire length moved under 0.3% and were then recorded; 5338 s for make signoff"
