@@ -25,7 +25,7 @@ targets in turn:
   the figures with the top's sign-off run, writes the manifest and checks
   it.
 
-.. list-table:: Hand-off of release 1.1 (commit ``7b4453e``, run 019)
+.. list-table:: Hand-off of release 1.2 (commit ``40a5995``, run 021)
    :header-rows: 1
 
    * - view
@@ -35,46 +35,46 @@ targets in turn:
    * - layout
      - ``mxu_top.gds`` (tiles merged), ``mxu_tile.gds``
      -
-     - the flow, signed off in run 019
+     - the flow, signed off in run 021
    * - abstract
      - ``mxu_top.lef``, ``mxu_tile.lef``
      -
-     - ``make handoff`` and ``tile-handoff`` from the routed layouts of run 019
+     - ``make handoff`` and ``tile-handoff`` from the routed layouts of run 021
    * - timing model of the tile
      - ``mxu_tile_ss.lib``, ``mxu_tile_tt.lib``, ``mxu_tile_ff.lib``
      - SS, TT, FF
-     - ``tile-handoff`` from the tile's sign-off parasitics of run 019
+     - ``tile-handoff`` from the tile's sign-off parasitics of run 021
    * - routed netlists with scan
      - ``mxu_top.v``, ``mxu_tile.v``
      -
-     - the sign-off runs of run 019
+     - the sign-off runs of run 021
    * - parasitics
      - ``mxu_top_CORNER.spef``, ``mxu_tile_CORNER.spef`` (``ss``, ``tt``,
        ``ff``)
      - SS, TT, FF
-     - the sign-off runs of run 019
+     - the sign-off runs of run 021
    * - constraints
      - ``mxu_top_MODE_CORNER.sdc``, ``mxu_tile_MODE_CORNER.sdc`` (``func``
        or ``shift``, then ``ss``, ``tt`` or ``ff``)
      - func and shift at SS, TT, FF
-     - ``make handoff`` at ``7b4453e``
+     - ``make handoff`` at ``40a5995``
    * - scan chains
      - ``mxu_top_scan_chains.txt``, ``mxu_tile_scan_chains.txt``
      -
-     - ``make handoff`` at ``7b4453e``
+     - ``make handoff`` at ``40a5995``
    * - spare cells
      - ``mxu_top_spares.txt``, ``mxu_tile_spares.txt``
      -
-     - ``make handoff`` at ``7b4453e``, from the routed DEF that each
+     - ``make handoff`` at ``40a5995``, from the routed DEF that each
        level's sign-off run read
    * - timing check
      - ``handoff_timing.txt``
      - func and shift at SS and FF
-     - ``make handoff`` at ``7b4453e``
+     - ``make handoff`` at ``40a5995``
    * - manifest
      - ``manifest.txt``, with the size and sha256 of each file
      -
-     - ``make handoff`` at ``7b4453e``
+     - ``make handoff`` at ``40a5995``
 
 The netlists and parasitics are those that the sign-off run of each level
 extracted from its layout. The tile's timing models were written from the
@@ -93,15 +93,22 @@ top's run merged or read another tile view than the one handed off, or when
 the constraints differ from those that the sign-off runs read, or a spare
 list comes from another DEF than its level's sign-off run read.
 
-The release 1.1 hand-off was made by ``make handoff`` after run 019, the
-``make signoff`` of commit ``7b4453e`` from a clean checkout, in which both
-levels passed sign-off. ``handoff-check`` passed. The manifest marks the
-commit ``7b4453e+`` because that run renewed ``runs/signoff.csv``
-(``--record``), the only file that differed. The figures below come from
-run 019 unless they name another run. Release 1.0 (commit ``63f9ed1``,
-run 017) is the previous hand-off.
+The release 1.2 hand-off was made by ``make handoff`` after run 021, the
+``make signoff`` of commit ``40a5995`` from a clean checkout, in which both
+levels passed sign-off. ``handoff-check`` passed. The manifest marks each
+file as changed or the same against the content of release 1.1's
+hand-off (``runs/019-handoff-content.txt``), with the dates that GDS and SPEF
+writers stamp in left out. Every tile view is the same except the spare
+list, whose header now names the used spares. The top's layout, abstract,
+netlist, parasitics, constraints and spare list changed, and its scan chain
+list is the same. The manifest was written by ``make handoff-check`` run
+again with the manifest script of ``b688a86``, and the copy in
+``runs/021-handoff-manifest.txt`` names that change. The figures below
+come from run 021 unless they name another run. Release 1.1 (commit
+``7b4453e``, run 019) is the previous hand-off, release 1.0 (commit
+``63f9ed1``, run 017) the one before.
 
-.. list-table:: Plain timing session on the hand-off files against the top's sign-off, run 019
+.. list-table:: Plain timing session on the hand-off files against the top's sign-off, run 021
    :header-rows: 1
 
    * - mode, corner
@@ -153,7 +160,7 @@ with the views of its corner. Object names from synthesis carry ``$``
 substitutes nothing. The tile's files hold the tile's own budgets at its
 pins, which the top meets, and serve to time the tile alone.
 
-.. list-table:: Mean clock arrival at the top's registers, top sign-off, run 019
+.. list-table:: Mean clock arrival at the top's registers, top sign-off, run 021
    :header-rows: 1
 
    * - clock
@@ -165,9 +172,9 @@ pins, which the top meets, and serve to time the tile alone.
      - 349.2 ps
      - 293.2 ps
    * - ``ring_clk``
-     - 219.5 ps
-     - 163.5 ps
-     - 131.4 ps
+     - 219.8 ps
+     - 163.7 ps
+     - 131.6 ps
 
 The input port registers are clocked about 14 ps ahead of the other
 registers at SS, and stand within 28.1 ps of the mean at every corner.
@@ -227,7 +234,7 @@ Clock
 (x = 351.71 um), where the cluster's clock spine ends. ``ring_clk`` is on
 M5 at the south edge at x = 21.08 um.
 
-.. list-table:: Insertion delay of ``clk``, flat over every register of both levels, run 019
+.. list-table:: Insertion delay of ``clk``, flat over every register of both levels, run 021
    :header-rows: 1
 
    * - corner
@@ -236,7 +243,7 @@ M5 at the south edge at x = 21.08 um.
      - with the sign-off parasitics (hand-off session)
    * - SS
      - 492.3 ps
-     - 48.0 ps
+     - 47.9 ps
      - 502.0 ps, 53.4 ps
    * - FF
      - 327.6 ps
@@ -245,7 +252,7 @@ M5 at the south edge at x = 21.08 um.
 
 The specification allows 600 ps of insertion and 100 ps of skew at SS, skew
 being the spread of the late arrivals. With the early derate on the
-earliest register and the late one on the latest, the spread reads 105.4 ps
+earliest register and the late one on the latest, the spread reads 105.3 ps
 at SS. The tiles' clock pins see 285.5 to 302.1 ps of the insertion at SS,
 tile rows 1 and 3 about 13 ps after rows 0 and 2, and each tile adds about
 188 ps from its pin to its registers. The H-tree's buffers are fixed, and a
@@ -310,7 +317,7 @@ Scan is full scan with synchronous resets. ``scan_en`` at 1 selects shift on
 every flop and opens every clock gate. Shift runs at 100 MHz on both clocks
 with the 4.0 ns port budgets above. In func ``scan_en`` must be held at 0.
 
-.. list-table:: Chains of the top, hand-off of run 019
+.. list-table:: Chains of the top, hand-off of run 021
    :header-rows: 1
 
    * - chains
@@ -374,6 +381,11 @@ DEF that each level's sign-off run read.
        the result registers), four each in the north and south strips (one
        beside each tile column)
 
+Release 1.2 uses nine of the top's spares, two in group 02 and seven in
+group 16 (section "Release 1.2, a metal-only change"). The hand-off's list
+of the top leaves them out and names them in its header, and 371 free
+spare cells remain at the top, tie cells included.
+
 Each group has two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, two INVx2, an
 AOI21x1, an OAI21x1, an AOI22x1, an OAI22x1, an AO22x1 (with an inverter, a
 two-input multiplexer), an XOR2x2, a BUFx8, two SDFHx1 registers and two
@@ -407,6 +419,98 @@ How a change reaches them:
 The spare registers count in the chain lengths below and in the clock
 figures, and sign-off times their shift paths like those of any other
 chain stage.
+
+Release 1.2, a metal-only change
+--------------------------------
+
+Release 1.2 changes two functions of the top on the routed layout of
+release 1.1 with spare cells and new wires only (*Mugwort-MXU
+specification*, sections "Drain", "Register ring node" and "Metal-only
+changes"):
+
+- A credit that returns while the unit holds eight credits is dropped, so
+  the count never exceeds eight.
+- Ring address 5 reads REVISION, 0x0102.
+
+The tile is unchanged. Its views are release 1.1's, byte for byte.
+
+``make top-final`` builds the base from release 1.1's netlist of the top,
+committed as ``flow/top/base/mxu_top.v``, so the base layout is release
+1.1's DEF byte for byte (sha256 ``a63900d3...``) while the RTL moves on. The
+patch stage (``make top-patch``, ``flow/top/patch.tcl``) then works on the
+routed base:
+
+1. Synthesis of the current RTL is compared with the base netlist, registers
+   paired by name, and lists the registers whose next state differs
+   (``build/mxu_top/changed_points/changed.txt``): ``credits[3:0]`` and
+   ``credits_left`` of the sequencer, ``out_data[1]`` and ``out_data[8]``
+   of the ring node.
+2. ``flow/top/patch_1_2.tcl`` builds the difference from spare gates of the
+   nearest group with the kinds it needs, found by name, and takes their
+   inputs off the tie nets. The stage fails unless every changed register
+   sees a used spare and every used spare reaches a changed register.
+3. The touched nets lose their wires and are routed again, with the loop
+   over the port nets that the router opens near the die's edge (section
+   "Spare cells"), until the wiring and rule checks are clean.
+4. The finishing steps run on the patched database as a flow variant of
+   their own (``build/mxu_top/results/asap7/mxu_top/patch``).
+
+.. list-table:: Spare cells used by release 1.2
+   :header-rows: 1
+
+   * - cell
+     - becomes
+   * - ``spare_g02_inv_0``
+     - ``credits[3]``, from the register's ``QN``
+   * - ``spare_g02_or2_0``
+     - complement of the credit taken, ``~credit_port | credits[3]``, into
+       the credit adder in place of ``~credit_port``
+   * - ``spare_g16_nor2_0``, ``spare_g16_nand2_0``, ``spare_g16_nor2_1``,
+       ``spare_g16_and2_0``
+     - a read of address 5 (``ring_in_data[28:25]`` and the node's read
+       decode)
+   * - ``spare_g16_ao22_0``
+     - ``out_data[8]``'s next state, or'ed with a read of address 5 outside
+       the ring reset
+   * - ``spare_g16_aoi22_0``, ``spare_g16_inv_0``
+     - the same for ``out_data[1]``
+
+No cell was added, removed, moved or resized. The sign-off check ``frozen``
+compares the final layout with the base DEF and finds no change of base
+layers, pins, outline, ports or clock tree. It counts 262 rerouted nets.
+Our own comparison of the wires (``build/mxu_top/patch_wires.txt``) finds 263
+nets whose wires changed, 22 of them touched by the patch and the rest
+routed again by the loop or moved as their neighbours. They lie on every
+routing layer:
+
+.. list-table:: Layers with changed wires, release 1.2 against 1.1
+   :header-rows: 1
+
+   * - layer
+     - nets
+   * - M1, M2, M3, M4, M5, M6, M7
+     - 94, 228, 214, 177, 161, 72, 15
+   * - V1 (VIA12), V2, V3, V4, V5, V6
+     - 94, 195, 173, 147, 72, 15
+
+So release 1.2 changes the metal masks M1 to M7 and the via masks V1 to V6
+of the top. No base-layer mask changes, and M8, M9 and the tiles are as in
+release 1.1. Chip integration must merge the new ``mxu_top.gds``, and time
+the top again with the new ``mxu_top.v`` and ``mxu_top_CORNER.spef``. The
+tile's views and the top's abstract pins are unchanged.
+
+.. list-table:: The patched paths, worst slack, flat timing of both levels
+   :header-rows: 1
+
+   * - path
+     - setup at SS
+     - hold at FF
+   * - credit adder (``credits`` and ``credits_left``)
+     - +332.5 ps
+     - +52.4 ps
+   * - REVISION bits (``ring_clk``, 5 ns)
+     - +2363.0 ps
+     - +20.8 ps
 
 Power
 -----
@@ -444,15 +548,15 @@ VSS point on average.
    * - tile
      - 1%
      - 0.29%
-     - run 019
+     - run 021
    * - top, with each tile at its own run's power
      - 2%
      - 1.06% VDD, 1.22% VSS
-     - run 019
+     - run 021
    * - both together
      - 3%
      - 1.51%
-     - run 019
+     - run 021
 
 The worst points lie in the west tiles of the lower two tile rows, tile
 (2, 0) for VDD and tile (3, 0) for VSS.
@@ -466,11 +570,15 @@ Nothing is pending. The thinnest margins are these:
   output into a capture register), +6.2 ps in flat timing of both levels
   (+5.6 ps with the sign-off parasitics).
 - The tile clock pins of tile rows 1 and 3 arrive about 13 ps after those of
-  rows 0 and 2, by the H-tree's construction. The skew of 48.0 ps includes
+  rows 0 and 2, by the H-tree's construction. The skew of 47.9 ps includes
   it.
 - A metal-only change at the top has to route again, until none is left,
   the port nets that the router opens near the die's edge at the end of a
-  pass (section "Spare cells").
+  pass (section "Spare cells"). Release 1.2's patch therefore changed wires
+  on every metal layer from M1 to M7, not only beside its nine spares.
+- A reset of the receiver alone leaves the credit count equal to the
+  receiver's free entries only if no result beat leaves while its eight
+  credits return. Reset the core with the receiver.
 - The hand-off constraints hold one reference register for each corner. A
   chip flow that loads several corners in one session should take the file
   of each corner in a session of its own, since a reference register
