@@ -33,6 +33,41 @@ RTL drops every credit at a count of eight instead
 (``credit_port & ~credits[3]``), which needs two spare gates where the
 first form needed three.
 
+Tests before the RTL
+--------------------
+
+The bench and the model took the change before the RTL did. The three new
+tests run as one bench run, ``test=credit_cap,consumer_reset,revision``
+(each from power-up, and each alone with ``+test=NAME``), since sign-off
+allows twelve runs. To see them fail, the new bench and ``design.json``
+were copied into a worktree of ``7b4453e`` and run there under
+``signoff run ... --only bench``. On release 1.1's RTL 12 of 16 items
+passed:
+
+.. code-block:: text
+
+   [credit_cap] cycle 258: result beat arrived with eight beats held, so it was sent without a credit
+   [credit_cap] 12 result beats sent against the eight credits after credits announced at rest
+   [consumer_reset] after a receiver reset with the count above zero: the receiver holds 12 beats with credits withheld, expected 8 (12 arrived)
+   [revision] REVISION: register 5 reads 0000, expected 0102
+   [revision] REVISION reads 0000 in the first cycle the node acts after a ring reset
+
+``mixed``, ``ring_reset`` and ``config_traffic`` failed there too, since
+their reads of address 5 now expect 0x0102. On the new RTL all 16 items
+pass (``2206 checks, 1056 result rows, 3232 A beats, 0 failures`` in the
+new run), the workload and stalled runs give CRC 121012146 with 128 cycles
+a block and 28% stalls, as before, and every older run ends with the same
+cycle, check and row counts. The model's checks fail on a model without the
+limit (19 mismatches), with the count held at eight on a read (9), with
+REVISION at 0 (5) and with a write to address 5 landing in FORMAT (1).
+
+Sign-off's mutants on the new RTL: 29 of 30 and 19 of 20, the two
+survivors of release 1.1 (``mxu_lane.v`` lines 178 and 355). None of its
+mutants fell on the changed lines, so five were made by hand there and all
+were caught: the limit removed, the count held at eight on a read,
+``credits[3]`` inverted, REVISION 0x0103 and REVISION decoded at address
+7.
+
 Changed registers and the patch
 -------------------------------
 
@@ -63,7 +98,8 @@ group 16, 10.5 um from ``out_data[1]``:
    router violations 0 (last pass and check), wiring faults 0
    PATCH PASS
 
-The stage fails unless each changed register sees a used spare and each
+No timing repair was needed, so the stage uses no spare buffer or
+inverter pair for timing. The stage fails unless each changed register sees a used spare and each
 used spare reaches a changed register. With ``u_sequencer.head_full``
 added to the list of changed registers it failed with ``no patch gate
 reaches u_sequencer.head_full$_DFF_P_``. The patch and its routing take
