@@ -409,8 +409,9 @@ How a change reaches them:
   a pass opens untouched port nets near the die's edge. Destroy and route
   again every net that it names until none is left, then run the wiring and
   rule checks. ``make spare-trial`` does all this on a copy of each routed
-  layout, wiring every spare output (240 nets in the tile, 300 at the top),
-  and ends with no violation at either level.
+  layout, wiring every free spare output (240 nets in the tile, 291 at the
+  top of release 1.2, 300 before its patch), and ends with no violation at
+  either level.
 - Sign-off: a change of function is judged against the new RTL's
   synthesised netlist (``equiv``) and the RTL (``rtl``), and ``frozen`` with
   ``keep = ["base_layers"]`` against the release database confirms that

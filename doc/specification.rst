@@ -541,7 +541,8 @@ stages.
 Gates. A change that uses a spare gate takes its inputs off the tie net,
 joins them and its output to the new nets, and routes them. The gates'
 pins are on M1, which the router reaches from M2 and above (``make
-spare-trial`` wires every spare output on copies of both routed layouts).
+spare-trial`` wires every free spare output on copies of both routed
+layouts).
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
