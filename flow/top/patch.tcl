@@ -269,10 +269,8 @@ close $stream
 if {[llength $changed] == 0} {
     fault "no changed register listed"
 }
-set before [dict create]
 foreach register $changed {
     set cells [dict keys [cone [list $register]]]
-    dict set before $register $cells
     puts $report "cone of $register: [llength $cells] cells"
 }
 
