@@ -500,7 +500,7 @@ release 1.1. Chip integration must merge the new ``mxu_top.gds``, and time
 the top again with the new ``mxu_top.v`` and ``mxu_top_CORNER.spef``. The
 tile's views and the top's abstract pins are unchanged.
 
-.. list-table:: The patched paths, worst slack, flat timing of both levels
+.. list-table:: The patched paths, worst slack, flat timing of both levels with the flow's extracted parasitics, run 021
    :header-rows: 1
 
    * - path
