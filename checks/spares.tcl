@@ -1,6 +1,6 @@
 # SPARE CELL CHECK
-# Registers get dont_touch only once the tree is built, so at placement
-# (SPARES_STAGE = placed) their flag is not judged.
+# Registers and clock gates get dont_touch only once the tree is built, so
+# at placement (SPARES_STAGE = placed) their flag is not judged.
 
 read_db $::env(SPARES_DB)
 set block [ord::get_db_block]
@@ -19,9 +19,9 @@ proc fail {text} {
     }
 }
 
-set mix {nand2 2 nor2 2 and2 1 or2 1 inv 2 aoi21 1 oai21 1 aoi22 1 oai22 1 ao22 1 xor2 1 buf 1 reg 2 tie 2}
+set mix {nand2 2 nor2 2 and2 1 or2 1 inv 2 aoi21 1 oai21 1 aoi22 1 oai22 1 ao22 1 xor2 1 buf 1 gate 1 reg 2 tie 2 tie_high 1}
 # The driver of a net through buffers and inverters: returns {kind name},
-# kind being port, register, tie, other or none.
+# kind being port, register, tie, tie_high, other or none.
 proc source_of {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} {
@@ -47,6 +47,9 @@ proc source_of {net} {
         }
         if {[string match TIELO* $master]} {
             return [list tie [$driver getName]]
+        }
+        if {[string match TIEHI* $master]} {
+            return [list tie_high [$driver getName]]
         }
         if {![regexp {^(BUF|INV|HB)} $master]} {
             return [list other [$driver getName]]
@@ -95,7 +98,9 @@ foreach inst [$block getInsts] {
     if {![string match spare_* $name]} {
         continue
     }
-    if {![regexp {^spare_g(\d+)_([a-z0-9]+)_(\d+)$} $name -> group kind k]} {
+    if {[regexp {^spare_g(\d+)_tie_high$} $name -> group]} {
+        set kind tie_high
+    } elseif {![regexp {^spare_g(\d+)_([a-z0-9]+)_(\d+)$} $name -> group kind k]} {
         fail "$name does not follow the names spare_gNN_<kind>_<k>"
         continue
     }
@@ -106,7 +111,7 @@ foreach inst [$block getInsts] {
     if {![$inst isFixed]} {
         fail "$name is not fixed ([$inst getPlacementStatus])"
     }
-    if {![$inst isDoNotTouch] && ($kind ne "reg" || $stage ne "placed")} {
+    if {![$inst isDoNotTouch] && ($kind ni {reg gate} || $stage ne "placed")} {
         fail "$name is not dont_touch"
     }
 }
@@ -141,6 +146,31 @@ foreach key [array names found] {
             }
             continue
         }
+        if {$kind eq "tie_high"} {
+            if {![string match TIEHI* $master]} {
+                fail "$name is $master, not a tie-high cell"
+            }
+            continue
+        }
+        if {$kind eq "gate"} {
+            if {![string match ICG* $master]} {
+                fail "$name is $master, not a clock gate"
+                continue
+            }
+            lassign [source_of [[$inst findITerm CLK] getNet]] source driver
+            if {$source ne "port" || $driver ne $clock_port} {
+                fail "$name/CLK is not clocked from $clock_port through buffers ($source $driver)"
+            }
+            lassign [source_of [[$inst findITerm SE] getNet]] source driver
+            if {$source ne "port" || $driver ne "scan_en"} {
+                fail "$name/SE is not on scan_en ($source $driver)"
+            }
+            set loads [lsort [lmap load [loads_of [[$inst findITerm GCLK] getNet]] {lindex $load 1}]]
+            if {$loads ne [list spare_g${group}_reg_0/CLK spare_g${group}_reg_1/CLK]} {
+                fail "$name/GCLK drives [join $loads {, }], not the clock pins of its two registers"
+            }
+            continue
+        }
         if {$kind eq "reg"} {
             incr registers
             if {![string match SDFH* $master]} {
@@ -154,8 +184,8 @@ foreach key [array names found] {
                 dict lappend used $group $name
             }
             lassign [source_of [[$inst findITerm CLK] getNet]] source driver
-            if {$source ne "port" || $driver ne $clock_port} {
-                fail "$name/CLK is not clocked from $clock_port through buffers ($source $driver)"
+            if {$source ne "other" || $driver ne "spare_g${group}_gate_0"} {
+                fail "$name/CLK is not on its group's clock gate ($source $driver)"
             }
             lassign [source_of [[$inst findITerm SE] getNet]] source driver
             if {$source ne "port" || $driver ne "scan_en"} {
@@ -203,6 +233,31 @@ foreach key [array names found] {
         } else {
             fail "$name is neither free nor used ($tied of $inputs inputs tied, [expr {$loaded ? "" : "no "}]load)"
         }
+    }
+}
+
+# CLOCK GATE ENABLES
+# A free group holds its gate's enable on one of its tie-low nets. A change
+# that takes a register moves the enable to the group's tie-high net, which
+# drives nothing else.
+foreach group $groups {
+    set gate [$block findInst spare_g${group}_gate_0]
+    set tie_high [$block findInst spare_g${group}_tie_high]
+    if {$gate eq "NULL" || $tie_high eq "NULL" || [$gate findITerm ENA] eq "NULL"} {
+        continue
+    }
+    set enable [[$gate findITerm ENA] getNet]
+    lassign [source_of $enable] source driver
+    set group_used [expr {[dict exists $used $group] && [llength [lsearch -all -inline [dict get $used $group] *_reg_*]]}]
+    if {$group_used && ($source ne "tie_high" || $driver ne "spare_g${group}_tie_high")} {
+        fail "spare_g${group}_gate_0/ENA is on $source $driver, but a register of its group is used"
+    } elseif {!$group_used && ($source ne "tie" || ![string match spare_g${group}_tie_* $driver])} {
+        fail "spare_g${group}_gate_0/ENA is not on a tie-low net of its group ($source $driver)"
+    }
+    set high_loads [lmap load [loads_of [[$tie_high findITerm H] getNet]] {lindex $load 1}]
+    set others [lsearch -all -inline -not -exact $high_loads spare_g${group}_gate_0/ENA]
+    if {[llength $others] || (!$group_used && [llength $high_loads])} {
+        fail "spare_g${group}_tie_high drives [join $high_loads {, }]"
     }
 }
 

@@ -33,6 +33,16 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
+# SPARE CLOCK GATES
+# OpenSTA passes no clock through an ICG whose enable is tied low, even with
+# scan_en high, which would leave the spare registers unclocked and the chain
+# stages into and out of them untimed. Their enables are held at 1 in every
+# mode instead. The registers' D pins are tied, so no functional path is added.
+set spare_enables [get_pins -quiet spare_g*_gate_0/ENA]
+if {[llength $spare_enables]} {
+    set_case_analysis 1 $spare_enables
+}
+
 # PORT ELECTRICALS
 # The timing views are written without a driving cell, because the view
 # would otherwise count the clock port's driver into every arc.

@@ -35,6 +35,16 @@ if {$mode eq "shift"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# SPARE CLOCK GATES
+# OpenSTA passes no clock through an ICG whose enable is tied low, even with
+# scan_en high, which would leave the spare registers unclocked and the chain
+# stages into and out of them untimed. Their enables are held at 1 in every
+# mode instead. The registers' D pins are tied, so no functional path is added.
+set spare_enables [get_pins -quiet -hierarchical spare_g*_gate_0/ENA]
+if {[llength $spare_enables]} {
+    set_case_analysis 1 $spare_enables
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 6 [all_outputs]

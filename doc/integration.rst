@@ -388,22 +388,35 @@ spare cells remain at the top, tie cells included.
 
 Each group has two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, two INVx2, an
 AOI21x1, an OAI21x1, an AOI22x1, an OAI22x1, an AO22x1 (with an inverter, a
-two-input multiplexer), an XOR2x2, a BUFx8, two SDFHx1 registers and two
-TIELOx1 cells, all LVT. Cells are named ``spare_gNN_<kind>_<k>`` (kinds
-``nand2``, ``nor2``, ``and2``, ``or2``, ``inv``, ``aoi21``, ``oai21``,
-``aoi22``, ``oai22``, ``ao22``, ``xor2``, ``buf``, ``reg``), the tie cells
-``spare_gNN_tie_<k>`` with nets ``spare_gNN_tie_<k>_net``.
+two-input multiplexer), an XOR2x2, a BUFx8, an ICGx1 clock gate, two SDFHx1
+registers, two TIELOx1 cells and a TIEHIx1 cell, all LVT. Cells are named
+``spare_gNN_<kind>_<k>`` (kinds ``nand2``, ``nor2``, ``and2``, ``or2``,
+``inv``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``ao22``, ``xor2``,
+``buf``, ``gate``, ``reg``), the tie-low cells ``spare_gNN_tie_<k>`` with
+nets ``spare_gNN_tie_<k>_net``, and the tie-high cell ``spare_gNN_tie_high``
+with the net ``spare_gNN_tie_high_net``, which has no load in a free group.
+
+The gate ``spare_gNN_gate_0`` takes its clock from a leaf of the tree, holds
+its enable on a tie-low net and its test enable on ``scan_en``. Its output
+``spare_gNN_clock`` clocks the group's two registers and nothing else, so
+they toggle in scan shift only. Releases 1.1 and 1.2 were built before the
+gate and the tie-high cell were added (19 cells a group, registers on the
+ungated clock). The next base-layer build has them, with 336 spare cells in
+the tile and 420 at the top.
 
 How a change reaches them:
 
 - A gate: take the inputs it needs off the tie net, join them and its
   output to the new nets. Every spare is dont_touch in the databases, so
   clear that on the cells and tie nets that the change edits.
-- A register: it is already on the ungated clock tree and on a scan chain
-  (``SE`` on ``scan_en``). Rewire ``D`` from the tie net and take the output
-  from ``QN``, which keeps feeding the chain, through a spare inverter where
-  the true value is wanted. Leave ``CLK``, ``SI``, ``SE`` and the chain as
-  they are, so that the chain lists stay true.
+- A register: it is already on its group's clock gate and on a scan chain
+  (``SE`` on ``scan_en``). Rewire ``D`` from the tie net, move the gate's
+  ``ENA`` from the tie-low net to ``spare_gNN_tie_high_net``, and take the
+  output from ``QN``, which keeps feeding the chain, through a spare inverter
+  where the true value is wanted. Leave ``CLK``, ``SI``, ``SE``, the gate's
+  ``CLK`` and ``GCLK`` and the chain as they are, so that the chain lists stay
+  true. The group's other register is then clocked too and loads the 0 of
+  its tie net.
 - Routing: incremental global routing, ``dbWire_destroy`` on each edited
   net, then detailed routing. On the top, the router's check at the end of
   a pass opens untouched port nets near the die's edge. Destroy and route
@@ -411,15 +424,29 @@ How a change reaches them:
   rule checks. ``make spare-trial`` does all this on a copy of each routed
   layout, wiring every free spare output (240 nets in the tile, 291 at the
   top of release 1.2, 300 before its patch), and ends with no violation at
-  either level.
+  either level. It also takes one register through its gate as above and
+  fails unless the register has a setup check in functional mode clocked
+  through the gate.
 - Sign-off: a change of function is judged against the new RTL's
   synthesised netlist (``equiv``) and the RTL (``rtl``), and ``frozen`` with
   ``keep = ["base_layers"]`` against the release database confirms that
-  the cells and their places are unchanged.
+  the cells and their places are unchanged. At the top ``keep`` also names
+  ``clock_tree``, which compares the tree's cells, places and sinks. By our
+  reasoning a change that uses a register leaves all three as they are. The
+  gate and both registers stand on the tree from the base on, the clock nets
+  keep their connections, and only the net on the gate's ``ENA`` changes,
+  which is not a clock net. No such change has been signed off yet.
+- Timing: OpenSTA passes no clock through an ICG whose enable is tied low,
+  even with ``scan_en`` high. Both levels' constraints therefore hold
+  ``spare_g*_gate_0/ENA`` at 1 by case analysis in every mode, so that the
+  spare registers and their chain stages are timed, and sign-off's
+  equivalence check holds the same pins at 1. Chip-level timing that reads
+  its own constraints must do the same, or it will report the spare
+  registers as unclocked.
 
 The spare registers count in the chain lengths below and in the clock
 figures, and sign-off times their shift paths like those of any other
-chain stage.
+chain stage, through the case analysis above.
 
 Release 1.2, a metal-only change
 --------------------------------

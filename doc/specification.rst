@@ -448,7 +448,7 @@ gates of decode or enable logic, now and then a register (a flag held or
 delayed by a cycle), a multiplexer in a select path, or a buffer to carry a
 signal further.
 
-Group. Each group holds 19 LVT cells, all of kinds that the flow itself uses:
+Group. Each group holds 21 LVT cells, all of kinds that the flow itself uses:
 
 .. list-table::
    :header-rows: 1
@@ -485,6 +485,10 @@ Group. Each group holds 19 LVT cells, all of kinds that the flow itself uses:
      - BUFx8
      - 1
      - a strong buffer for a long or heavy net
+   * - ``gate``
+     - ICGx1
+     - 1
+     - the clock of the group's two registers, enable tied off
    * - ``reg``
      - SDFHx1
      - 2
@@ -493,11 +497,18 @@ Group. Each group holds 19 LVT cells, all of kinds that the flow itself uses:
      - TIELOx1
      - 2
      - tie-low cells that hold the others' inputs
+   * - ``tie_high``
+     - TIEHIx1
+     - 1
+     - the gate's enable once a register is used
 
-A group takes 2.45 um2. Its cells are named ``spare_gNN_<kind>_<k>``, and
-the tie cells ``spare_gNN_tie_<k>`` with nets ``spare_gNN_tie_<k>_net``. A
-change script finds a kind with ``get_cells spare_g*_<kind>_*`` and picks the
-group nearest its logic.
+A group takes 2.76 um2. Its cells are named ``spare_gNN_<kind>_<k>``, the
+tie-low cells ``spare_gNN_tie_<k>`` with nets ``spare_gNN_tie_<k>_net``, and
+the tie-high cell ``spare_gNN_tie_high`` with the net
+``spare_gNN_tie_high_net``, which has no load while the group's registers are
+free. The gate's output net is ``spare_gNN_clock``. A change script finds a
+kind with ``get_cells spare_g*_<kind>_*`` and picks the group nearest its
+logic.
 
 Where. The tile has 16 groups on a 4 by 4 grid over the core, one every
 19 um, since the bundle decode, the tags and the clock gates are spread over
@@ -511,32 +522,52 @@ registers, and one beside each tile column in the north strip (B ingress and
 credit counter) and in the south strip (ring node, resets, clock entry).
 None lies in a channel between tile rows or in a launch region.
 
-Count. The tile carries 304 spare cells, 1.4% of its cells without taps,
-and the top 380, 1.3% of its own. The figures of the release stand in the
-README. They add 0.7 points to the tile's utilization (58.3% without them,
-59.0% with them, routed).
+Count. The tile carries 336 spare cells, 1.6% of its cells without taps,
+and the top 420, 1.4% of its own. The figures of the release stand in the
+README. They add 0.8 points to the tile's utilization (58.4% without them,
+59.1% with them, routed).
 
-How they are held. Gate inputs and register D pins are on their group's
-tie-low nets and gate outputs are unconnected. Every spare is fixed in place
-and dont_touch, the registers from the clock-tree stage on, because the tree
-builder must connect their clock pins. No repair resizes, moves or removes
-them.
+How they are held. Gate inputs, register D pins and the clock gate's enable
+are on their group's tie-low nets, and gate outputs are unconnected. Every
+spare is fixed in place and dont_touch, the registers and the clock gate from
+the clock-tree stage on, because the tree builder must connect their clock
+pins. No repair resizes, moves or removes them.
 
-Registers. Each spare register is on the clock tree and on a scan chain.
-Its clock pin is on the ungated clock when the tree is built, so that the
+Registers. The two registers of a group run on the group's clock gate. The
+gate's clock pin is on the ungated clock when the tree is built, so that the
 tree builder clocks it from the nearest leaf (at the top, a leaf of the
-register branch of its strip), SE is on ``scan_en``, and the chain
-stitching takes it by place like every other register. A metal-only
-change cannot add a balanced clock branch without new cells, while a spare
-already on a leaf has its latency and hold timed by sign-off now. On a chain,
-the register is tested in shift before and after it is used, and the chains'
-lengths and lists do not change when it is. A change that uses one rewires D
-from the tie net to the new logic and takes the output from QN, which goes
-on feeding the chain, through a spare inverter where it needs the true
-value. SI, SE and CLK stay as they are. A register that must hold its
-value is built with the group's AO22 and an inverter as a multiplexer from
-QN back to D. The cost is 32 (tile) and 40 (top) more clock sinks and chain
+register branch of its strip). Its enable is on a tie-low net and its test
+enable on ``scan_en``, so the registers see clock edges in scan shift only and
+draw no clock power in function. The gate's output drives the two clock pins
+alone and gets no tree of its own, because its clock-pin slew is about 15 ps
+at TT against the limit of 60 ps. Each register's SE is on ``scan_en``, and
+the chain stitching takes it by place like every other register. A
+metal-only change cannot add a balanced clock branch without new cells,
+while a spare gate already stands on a leaf. On a chain, the register is
+tested in shift before and after it is used, and the chains' lengths and
+lists do not change when it is.
+
+A change that uses a register rewires D from the tie net to the new logic,
+moves the gate's enable from the tie-low net to the group's tie-high net, and
+takes the output from QN, which goes on feeding the chain, through a spare
+inverter where it needs the true value. SI, SE, CLK and the gate's clock pins
+stay as they are. The group's other register is then clocked too and loads
+the 0 of its tie net. A register that must hold its value is built with the
+group's AO22 and an inverter as a multiplexer from QN back to D. The cost is
+16 (tile) and 20 (top) clock gates on the tree, and 32 and 40 more chain
 stages.
+
+Timing of the spare registers. OpenSTA passes no clock through an ICG
+whose enable is tied low, whatever ``scan_en`` is, so it would leave the
+spare registers unclocked and the chain stages into and out of them untimed
+in every mode. The constraints of both levels therefore hold every spare
+gate's enable at 1 by case analysis, in every mode. The registers' D pins
+are tied, so this adds no functional path, and hold repair and sign-off time
+the chain stages through the spare registers like any other. The
+equivalence check of sign-off holds the enables at 1 as well, so that the
+spare registers load their tied D and compare as constants. A used register
+is shown to capture by a setup check in functional mode through its gate,
+with the case analysis taken off that gate (section "Metal-only changes").
 
 Gates. A change that uses a spare gate takes its inputs off the tie net,
 joins them and its output to the new nets, and routes them. The gates'
@@ -548,16 +579,31 @@ Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 Once the chip's base layers are fixed, a function fix is made with the spare
-cells already in the layout and new wires only. Synthesis of the changed RTL is
-compared with the release's netlist to find the registers whose next state
+cells already in the layout and new wires only. Synthesis of the changed RTL
+is compared with the release's netlist to find the registers whose next state
 changes and their cones. The difference is built from spare gates of the
-nearest groups, with their inputs taken off the tie nets. No cell is added,
-removed, moved or resized, and only the touched nets are routed again. The
-equivalence checker then proves the patched netlist equal to the changed RTL.
-It compares every register's next state for every register value, reachable
-or not, so the RTL must give the intended next state for unreachable values
-too. Sign-off checks that the base layers, the pins and the outline are
-unchanged.
+nearest groups, with their inputs taken off the tie nets. A register that the
+difference needs is a spare register. Its D takes the new logic, and its
+group's clock gate has its enable moved from the tie-low net to the group's
+tie-high net. ``make spare-trial`` takes one register this way on a copy of
+each routed layout and fails unless the register has a setup check in
+functional mode clocked through its gate. No cell is added, removed, moved or
+resized, and only the touched nets are routed again. The equivalence checker
+then proves the patched netlist equal to the changed RTL. It compares every
+register's next state for every register value, reachable or not, so the RTL
+must give the intended next state for unreachable values too. Sign-off checks
+that the base layers, the pins and the outline are unchanged.
+
+Sign-off's ``frozen`` check with ``clock_tree`` kept compares the tree's
+cells, places and sinks with the base. A change that uses a spare register
+keeps all three. The gate and both registers stand on the tree from the base
+on, the clock nets keep their connections (the gate's CLK on its leaf, its
+GCLK on the two registers' clock pins), and only the net on the gate's
+enable changes, which is not a clock net. A check that takes its sinks from
+clock propagation sees the same two registers before and after, because the
+constraints hold the spare enables at 1 (section "Spare cells"). We expect
+the item to pass on such a change, but this is reasoning, since no change
+that uses a register has been signed off.
 
 Release 1.2 is made this way on the routed layout of release 1.1. The credit
 limit uses spare gates in the sequencer corner, and REVISION uses those next

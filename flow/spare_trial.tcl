@@ -2,8 +2,12 @@
 # Works on a copy of a routed database and saves nothing. In each group
 # every gate's output takes one tied input of the next gate, and the last
 # one the first register's D, so that every spare output pin gets a wire.
-# The tie nets already reach every spare input.
+# The tie nets already reach every spare input. One group also takes its
+# second register through its clock gate, which must then be timed.
 
+foreach lib $::env(TRIAL_LIBS) {
+    read_liberty $lib
+}
 read_db $::env(TRIAL_DB)
 set block [ord::get_db_block]
 set report [open $::env(TRIAL_REPORT) w]
@@ -22,7 +26,7 @@ foreach group $groups {
     # Spares that a metal-only change has already taken are left out.
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![string match ${group}_* $name] || [regexp {_(tie|reg)_\d+$} $name]} {
+        if {![string match ${group}_* $name] || [regexp {_(tie|reg|gate)_\d+$|_tie_high$} $name]} {
             continue
         }
         set free 1
@@ -71,6 +75,60 @@ foreach group $groups {
         lappend new_nets $net
         lappend touched $tie_net
     }
+}
+
+# REGISTER THROUGH ITS GATE
+# The first group whose gate is still tied off takes its second register:
+# the gate's enable moves to the tie-high net and D samples the nearest
+# working register.
+set taken_register ""
+foreach group $groups {
+    set gate [$block findInst ${group}_gate_0]
+    set tie_high [$block findInst ${group}_tie_high]
+    set register [$block findInst ${group}_reg_1]
+    if {$gate eq "NULL" || $tie_high eq "NULL" || $register eq "NULL"} {
+        continue
+    }
+    set enable [$gate findITerm ENA]
+    set data [$register findITerm D]
+    if {![regexp {_tie_\d+_net$} [[$enable getNet] getName]] || ![regexp {_tie_\d+_net$} [[$data getNet] getName]]} {
+        continue
+    }
+    set box [$register getBBox]
+    set best ""
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm QN] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set other [$inst getBBox]
+        set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $output
+            set best_distance $distance
+            set source [$inst getName]
+        }
+    }
+    set high [[$tie_high findITerm H] getNet]
+    set low [$enable getNet]
+    set tie_net [$data getNet]
+    foreach object [list $gate $register $high $low $tie_net] {
+        $object setDoNotTouch 0
+    }
+    $enable disconnect
+    $enable connect $high
+    $data disconnect
+    $data connect $best
+    lappend touched $high $low $tie_net $best
+    set taken_register [$register getName]
+    puts $report "[$register getName] takes D from $source/QN, [$gate getName]/ENA moves to [$high getName]"
+    break
+}
+if {$taken_register eq ""} {
+    puts $report "FAIL no group has a gate and a register still tied off"
 }
 
 foreach net [lsort -unique $touched] {
@@ -130,11 +188,44 @@ foreach file [list $::env(TRIAL_DRC) $::env(TRIAL_DRC).check] {
     incr violations [regexp -all -line {^\s*violation type} [read $stream]]
     close $stream
 }
+
+# CAPTURE THROUGH THE GATE
+# The taken register must have a setup check in functional mode with the
+# clock propagated through its gate. The constraints hold every spare
+# gate's enable at 1, so that case is taken off the taken gate, whose
+# enable must now be high by its own wiring. A timer that leaves the
+# register unclocked fails the trial.
+read_sdc $::env(TRIAL_SDC)
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+source $::env(TRIAL_SET_RC)
+estimate_parasitics -placement
+set captured 0
+if {$taken_register ne ""} {
+    set group [regsub {_reg_1$} $taken_register {}]
+    catch {unset_case_analysis [get_pins ${group}_gate_0/ENA]}
+    set pin [get_pins $taken_register/D]
+    sta::redirect_string_begin
+    report_checks -path_delay max -to $pin -format full_clock_expanded -fields {slew cap} -digits 1
+    set path [sta::redirect_string_end]
+    puts $report $path
+    set slacks [lmap path_end [find_timing_paths -to $pin -path_delay max] {get_property $path_end slack}]
+    set through [regexp "${group}_gate_0/GCLK" $path]
+    if {[llength $slacks] == 0 || !$through} {
+        puts $report "FAIL $taken_register/D has no setup check clocked through ${group}_gate_0"
+    } elseif {[lindex $slacks 0] < 0} {
+        puts $report [format "FAIL %s/D misses setup by %.1f ps" $taken_register [expr {-[lindex $slacks 0]}]]
+    } else {
+        set captured 1
+        puts $report [format "%s/D setup slack %.1f ps, clock through %s_gate_0/GCLK" $taken_register [lindex $slacks 0] $group]
+    }
+}
+
 puts $report "groups [llength $groups], spares already used [llength $taken]"
-puts $report "new nets [llength $new_nets], tie nets rerouted [llength [lsort -unique $touched]]"
+puts $report "new nets [llength $new_nets], old nets rerouted [llength [lsort -unique $touched]]"
 puts $report "unrouted $unrouted"
 puts $report "router violations $violations (last pass and check_drc), wiring faults $wiring_faults"
-set verdict [expr {$unrouted == 0 && $violations == 0 && $wiring_faults == 0 && [llength $new_nets] > 0 ? "SPARE TRIAL PASS" : "SPARE TRIAL FAIL"}]
+set verdict [expr {$unrouted == 0 && $violations == 0 && $wiring_faults == 0 && [llength $new_nets] > 0 && $captured ? "SPARE TRIAL PASS" : "SPARE TRIAL FAIL"}]
 puts $report $verdict
 close $report
 puts $verdict

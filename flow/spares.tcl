@@ -1,6 +1,7 @@
 # SPARE CELLS
-# Registers are not dont_touch here: the tree builder refuses to connect a
-# dont_touch register, so cts_post.tcl sets it once the tree is built.
+# Registers and clock gates are not dont_touch here: the tree builder
+# refuses to connect a dont_touch cell, so cts_post.tcl sets it once the
+# tree is built.
 
 set ::spare_vt $::env(SPARE_VT)
 
@@ -18,6 +19,7 @@ set ::spare_mix [list \
     ao22 AO22x1 1 \
     xor2 XOR2x2 1 \
     buf BUFx8 1 \
+    gate ICGx1 1 \
     reg SDFHx1 2]
 
 # Row occupancy
@@ -136,7 +138,7 @@ proc spare_place {inst x y group} {
 proc spare_hold {} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
-        if {[string match spare_* [$inst getName]] && ![string match *_reg_* [$inst getName]]} {
+        if {[string match spare_* [$inst getName]] && ![regexp {_(reg|gate)_\d+$} [$inst getName]]} {
             $inst setDoNotTouch 1
         }
     }
@@ -167,9 +169,17 @@ proc spare_group {index x y {group ""}} {
         lappend ties $tie $net
     }
 
-    # Gates on tie 0 until half the inputs, then on tie 1 with the registers
+    # A change that takes a register moves the gate's enable here
+    set tie_high [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_$spare_vt] ${prefix}_tie_high]
+    [$tie_high findITerm H] connect [odb::dbNet_create $block ${prefix}_tie_high_net]
+
+    # Gates on tie 0 until half the inputs, then on tie 1 with the registers.
+    # The registers run on the clock gate's output, whose enable is tied
+    # low, so they toggle only in scan shift.
     set cells {}
     set inputs 0
+    set gated_clock [odb::dbNet_create $block ${prefix}_clock]
+    $gated_clock setSigType CLOCK
     foreach {kind cell count} $spare_mix {
         for {set k 0} {$k < $count} {incr k} {
             set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
@@ -178,9 +188,16 @@ proc spare_group {index x y {group ""}} {
             }
             set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$k]
             lappend cells $inst
+            if {$kind eq "gate"} {
+                [$inst findITerm CLK] connect $clock
+                [$inst findITerm ENA] connect [lindex $ties 3]
+                [$inst findITerm SE] connect $scan_enable
+                [$inst findITerm GCLK] connect $gated_clock
+                continue
+            }
             if {$kind eq "reg"} {
                 [$inst findITerm D] connect [lindex $ties 3]
-                [$inst findITerm CLK] connect $clock
+                [$inst findITerm CLK] connect $gated_clock
                 [$inst findITerm SE] connect $scan_enable
                 [$inst findITerm QN] connect [odb::dbNet_create $block ${prefix}_${kind}_${k}_qn]
                 continue
@@ -199,13 +216,14 @@ proc spare_group {index x y {group ""}} {
     set half [expr {[llength $cells] / 2}]
     spare_place [lindex $ties 0] $x $y $group
     spare_place [lindex $ties 2] $x [expr {$y + $pitch}] $group
+    spare_place $tie_high $x [expr {$y + $pitch}] $group
     foreach inst [lrange $cells 0 $half-1] {
         spare_place $inst $x $y $group
     }
     foreach inst [lrange $cells $half end] {
         spare_place $inst $x [expr {$y + $pitch}] $group
     }
-    lappend spare_report [format "%s %.2f %.2f %d" $prefix [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[llength $cells] + 2}]]
+    lappend spare_report [format "%s %.2f %.2f %d" $prefix [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[llength $cells] + 3}]]
 }
 
 # Group report

@@ -20,6 +20,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
 
+[[inserted]]
+hold = { "spare_g*_gate_0/ENA" = 1 }
+ports = []
+stage = "layout"
+reason = "spare registers feed only the scan chains, and with their clock gates held open they load their tied D and compare as constants"
+
 [power]
 workload = "test=workload"
 

@@ -5,7 +5,7 @@
 set ::clock_tree_built 1
 source $::env(TILE_SDC)
 
-# Spare registers are on their leaves now
+# Spare gates and registers are on their leaves now
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]]} {
         $inst setDoNotTouch 1

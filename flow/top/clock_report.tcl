@@ -9,7 +9,8 @@ foreach inst [$block getInsts] {
         lappend tile_pins [sta::db_to_sta_pin [$inst findITerm clk]]
     } elseif {[string match SDFH* [$master getName]]} {
         set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
-        if {[get_full_name [get_property $pin clocks]] eq "clk"} {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1 && [get_full_name $clocks] eq "clk"} {
             lappend register_pins $pin
         }
     }

@@ -291,6 +291,10 @@ set leaf_nets {}
 set spare_sinks {}
 foreach term $sinks {
     set inst [$term getInst]
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_sinks $term
+        continue
+    }
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set gated_net [[$inst findITerm GCLK] getNet]
         set places {}
@@ -307,19 +311,17 @@ foreach term $sinks {
         lappend leaf_nets [$gated_net getName]
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
-        lappend spare_sinks $term
-        continue
-    }
     lassign [term_center $term] x y
     set strip [nearest_root $roots $x $y]
     set kind [expr {[input_port_register [$inst getName]] ? "ports" : "registers"}]
     dict lappend groups [list $strip $kind [band $strip $x $y]] $term
 }
 
-# Spare registers join the nearest register band of their strip. Bands of
-# spares alone became branches behind up to six pads, clocked some 15 ps
-# late at FF, which left +1.6 ps of hold on a chain stage into a spare.
+# Spare clock gates join the nearest register band of their strip, and
+# stay where the spare groups put them. Bands of spares alone became
+# branches behind up to six pads, clocked some 15 ps late at FF, which left
+# +1.6 ps of hold on a chain stage into a spare. A gate's own net drives its
+# two registers and is left out of the tree builder's list.
 foreach term $spare_sinks {
     lassign [term_center $term] x y
     set strip [nearest_root $roots $x $y]

@@ -59,7 +59,7 @@ proc register_pins {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] || [string match DFF* $master]} {
             lappend pins [list [$inst getName] [[$term getMTerm] getName]]
-        } elseif {[string match ICG* $master]} {
+        } elseif {[string match ICG* $master] && ![string match spare_* [$inst getName]]} {
             lappend pins {*}[register_pins [[$inst findITerm GCLK] getNet]]
         } elseif {[string match BUF* $master] || [string match INV* $master]} {
             lappend pins {*}[register_pins [[$inst findITerm Y] getNet]]
@@ -202,7 +202,7 @@ foreach net [$block getNets] {
 
 source [file join [file dirname [info script]] scan_order.tcl]
 
-# Spare registers are on their leaves and chains now
+# Spare gates and registers are on their leaves and chains now
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         $inst setDoNotTouch 1
