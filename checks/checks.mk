@@ -20,7 +20,7 @@ CHECK_CLOCK_CORNERS ?= SS
 # (CHECK_TILE_SIGNOFF, CHECK_TOP_SIGNOFF), else from the flow's routed
 # results, else from its placed database with estimated parasitics.
 CHECK_TILE_RESULTS := build/mxu_tile/results/asap7/mxu_tile/base
-CHECK_TOP_RESULTS := build/mxu_top/results/asap7/mxu_top/patch
+CHECK_TOP_RESULTS := build/mxu_top/results/asap7/mxu_top/$(if $(TOP_PATCH),patch,base)
 CHECK_PLACED := $(CHECK_BUILD)/placed
 
 # $(call check_level,signoff folder,results folder,name) gives the netlist and
@@ -96,7 +96,7 @@ CHECK_RESULTS_mxu_tile := $(CHECK_TILE_RESULTS)
 CHECK_RESULTS_mxu_top := $(CHECK_TOP_RESULTS)
 
 # $(call spares_check,level,database,stage)
-SPARES_USED_mxu_top := build/mxu_top/patch.txt
+SPARES_USED_mxu_top := $(if $(TOP_PATCH),build/mxu_top/patch.txt)
 
 spares_check = mkdir -p $(CHECK_BUILD) && \
 	SPARES_DB=$(2) SPARES_GROUPS=$(SPARES_GROUPS_$(1)) SPARES_STAGE=$(3) SPARES_USED=$(if $(filter final,$(3)),$(SPARES_USED_$(1))) \
@@ -121,10 +121,13 @@ spares-check-tile-placed: $(CHECK_TILE_RESULTS)/3_place.odb
 
 # SPARE REACH TRIAL
 # A metal-only change on a copy of each level's routed database
-# (flow/spare_trial.tcl): every spare output gets a wire, and the router
-# must end clean. Nothing of it reaches the design.
+# (flow/spare_trial.tcl): every spare output gets a wire, one register is
+# taken through its clock gate and must be timed, and the router must end
+# clean. Nothing of it reaches the design.
 SPARES_LAYERS_mxu_tile := M2-M6
 SPARES_LAYERS_mxu_top := M2-M7
+SPARES_LIBS_mxu_tile := $(call asap7_libs,SS,LVT SLVT RVT)
+SPARES_LIBS_mxu_top := $(call asap7_libs,SS,LVT RVT SLVT) build/mxu_tile/views_final/mxu_tile_ss.lib
 
 .PHONY: spare-trial spare-trial-level
 spare-trial:
@@ -137,6 +140,8 @@ spare-trial-level:
 	@mkdir -p $(CHECK_BUILD)/trial
 	@$(call pnr_script,flow/spare_trial.tcl,$(CHECK_BUILD)/trial/$(SPARES_LEVEL).log, \
 		TRIAL_DB=$(CHECK_RESULTS_$(SPARES_LEVEL))/6_final.odb TRIAL_LAYERS=$(SPARES_LAYERS_$(SPARES_LEVEL)) \
+		TRIAL_LIBS='$(strip $(SPARES_LIBS_$(SPARES_LEVEL)))' TRIAL_SDC=$(CHECK_RESULTS_$(SPARES_LEVEL))/6_final.sdc \
+		TRIAL_SET_RC=$(ASAP7_DIR)/setRC.tcl \
 		TRIAL_REPORT=$(CHECK_BUILD)/trial/$(SPARES_LEVEL).txt TRIAL_DRC=$(CHECK_BUILD)/trial/$(SPARES_LEVEL).drc \
 		TRIAL_WIRING_CHECK=tools/wiring_check.tcl); \
 	status=$$?; cat $(CHECK_BUILD)/trial/$(SPARES_LEVEL).txt 2>/dev/null; exit $$status

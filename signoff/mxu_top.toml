@@ -12,12 +12,6 @@ synth = "build/mxu_top/synth/mxu_top.v"
 def = "build/mxu_top/mxu_top_final.def"
 gds = "build/mxu_top/mxu_top.gds"
 
-# Release 1.2 is release 1.1's routed layout with a patch in metal only.
-[frozen]
-start = "build/mxu_top/base/mxu_top_final.def"
-keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
-reason = "function change of release 1.2 made with spare cells and new wires on release 1.1's layout"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/mxu_top.sdc"]
@@ -69,6 +63,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+[[inserted]]
+hold = { "spare_g*_gate_0/ENA" = 1 }
+ports = []
+stage = "layout"
+reason = "spare registers feed only the scan chains, and with their clock gates held open they load their tied D and compare as constants"
 
 [power]
 workload = "test=workload"

@@ -30,7 +30,7 @@ HANDOFF_TILE_VIEWS ?= build/mxu_tile/views_final
 HANDOFF_TILE_GDS ?= build/mxu_tile/mxu_tile.gds
 HANDOFF_TILE_SIGNOFF ?= build/signoff/mxu_tile
 HANDOFF_TOP_GDS ?= build/mxu_top/mxu_top.gds
-HANDOFF_TOP_DB ?= build/mxu_top/results/asap7/mxu_top/patch/6_final.odb
+HANDOFF_TOP_DB ?= build/mxu_top/results/asap7/mxu_top/$(if $(TOP_PATCH),patch,base)/6_final.odb
 HANDOFF_TOP_SIGNOFF ?= build/signoff/mxu_top
 HANDOFF_TILE_DEF ?= build/mxu_tile/mxu_tile_final.def
 HANDOFF_TOP_DEF ?= build/mxu_top/mxu_top_final.def
@@ -88,7 +88,7 @@ $(HANDOFF)/mxu_top.lef: $(HANDOFF_TOP_DB) flow/write_abstract.tcl
 # One file for each level, mode and corner. The reference register of the
 # port budgets and the tile's feedthrough bounds follow the clock arrival,
 # which differs between corners.
-handoff_libs = $(strip $(call asap7_libs,$(call handoff_corner,$(2)),$(if $(filter top,$(1)),LVT RVT SLVT,LVT SLVT)) \
+handoff_libs = $(strip $(call asap7_libs,$(call handoff_corner,$(2)),LVT RVT SLVT) \
 	$(if $(filter top,$(1)),$(HANDOFF)/mxu_tile_$(2).lib))
 
 define handoff_sdc

@@ -10,8 +10,9 @@ export SDC_FILE = $(PROJECT)/constraints/mxu_tile.sdc
 
 # LIBRARIES
 # LVT gives the flops, clock buffers, taps and fill. The flow repairs both
-# corners, so hold is fixed where it binds.
-export ASAP7_USE_VT = LVT SLVT
+# corners, so hold is fixed where it binds. RVT serves the power recovery
+# after global routing.
+export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
@@ -51,12 +52,24 @@ export SPARE_VT = L
 # The tree is LVT. Timing repair waits for POST_CTS_TCL, which reads the
 # constraints again against the built tree. The flow has unset SDC_FILE by
 # then, so the path goes under a name of its own.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export PRE_CTS_TCL = $(TILE_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts_post.tcl
 export TILE_SDC = $(SDC_FILE)
 
+# POWER RECOVERY
+# After global routing, cells on paths with slack to spare move to a higher
+# threshold and a smaller size (flow/recover_power.tcl), and hold is padded
+# again. With a setup floor of 10 ps sign-off read +7.6 ps on the recovered
+# tile, and with 14 ps +11.5 ps. Times are in ps.
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route_post.tcl
+export RECOVER_SETUP_FLOOR = 14
+export RECOVER_HOLD_REPAIR = 1
+export RECOVER_HOLD_FLOOR = 10
+
 # Hold inside a block reads some 4 to 6 ps worse in flat timing of the top
-# than alone, so the tile keeps 6 ps in hand.
-export HOLD_SLACK_MARGIN = 6
+# than alone. With the power recovery, a margin of 6 ps left +4.1 ps at
+# sign-off on an input port (a_in into a T0 register), and 10 ps with hold
+# padded again after the recovery left +9.3 ps.
+export HOLD_SLACK_MARGIN = 10

@@ -73,8 +73,8 @@ $(eval $(call tile_stamp,place,$(TILE_PLACE_INPUTS),$(TILE_DONT_USE)))
 $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place.sum
 	@$(call tile_timed,place,$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),$(TILE_DONT_USE),do-place,$(TILE_BUILD)/place.log))
 
-TILE_LIB_VARS := TILE_SLOW_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT))' \
-	TILE_FAST_LIBS='$(strip $(call asap7_libs,FF,LVT SLVT))' TILE_SET_RC=$(ASAP7_DIR)/setRC.tcl
+TILE_LIB_VARS := TILE_SLOW_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT RVT))' \
+	TILE_FAST_LIBS='$(strip $(call asap7_libs,FF,LVT SLVT RVT))' TILE_SET_RC=$(ASAP7_DIR)/setRC.tcl
 
 $(TILE_BUILD)/$(TILE)_placed.def: $(TILE_RESULTS)/3_place.odb flow/tile/report_stage.tcl
 	@$(call tile_timed,placed report,$(call pnr_script,flow/tile/report_stage.tcl,$(TILE_BUILD)/placed_report.log,\
@@ -91,7 +91,7 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.sum
 	@$(call tile_timed,cts,$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),$(TILE_DONT_USE),do-cts,$(TILE_BUILD)/cts.log))
 
 # ROUTING
-$(eval $(call tile_stamp,route,$(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG),$(TILE_DONT_USE)))
+$(eval $(call tile_stamp,route,$(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) flow/tile/global_route_post.tcl flow/recover_power.tcl,$(TILE_DONT_USE)))
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route.sum
 	@$(call tile_timed,route,$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),$(TILE_DONT_USE),do-route,$(TILE_BUILD)/route.log))
@@ -111,7 +111,7 @@ $(TILE_BUILD)/$(TILE)_final.def $(TILE_BUILD)/$(TILE).gds: $(TILE_RESULTS)/6_fin
 	@cat $(TILE_BUILD)/final.txt
 
 # CHECKS
-TILE_LEFS := $(SYNTH_LEFS)
+TILE_LEFS := $(SYNTH_LEFS) $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # The placed tile against its constraints: every name in them matches, every
 # endpoint is constrained, every supply pin is on a supply net and the
@@ -119,7 +119,7 @@ TILE_LEFS := $(SYNTH_LEFS)
 .PHONY: tile-stage-check
 tile-stage-check: $(TILE_RESULTS)/3_place.odb flow/check_stage.tcl
 	$(call pnr_script,flow/check_stage.tcl,$(TILE_BUILD)/stage_check.log,\
-		STAGE_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT))' STAGE_DB=$< STAGE_SDC=$(TILE_SDC))
+		STAGE_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT RVT))' STAGE_DB=$< STAGE_SDC=$(TILE_SDC))
 	@tail -1 $(TILE_BUILD)/stage_check.log
 
 tile-check: $(TILE_BUILD)/$(TILE)_placed.def
@@ -153,19 +153,19 @@ tile-abstract: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIE
 $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_VIEWS)/ss.log,$(TILE_VIEW_VARS) \
-		VIEW_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT))' VIEW_LIBRARY=$(TILE)_ss \
+		VIEW_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT RVT))' VIEW_LIBRARY=$(TILE)_ss \
 		VIEW_LIB=$(TILE_VIEWS)/$(TILE)_ss.lib VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef)
 
 $(TILE_VIEWS)/$(TILE)_tt.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_VIEWS)/tt.log,$(TILE_VIEW_VARS) \
-		VIEW_LIBS='$(strip $(call asap7_libs,TT,LVT SLVT))' VIEW_LIBRARY=$(TILE)_tt \
+		VIEW_LIBS='$(strip $(call asap7_libs,TT,LVT SLVT RVT))' VIEW_LIBRARY=$(TILE)_tt \
 		VIEW_LIB=$(TILE_VIEWS)/$(TILE)_tt.lib)
 
 $(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_VIEWS)/ff.log,$(TILE_VIEW_VARS) \
-		VIEW_LIBS='$(strip $(call asap7_libs,FF,LVT SLVT))' VIEW_LIBRARY=$(TILE)_ff \
+		VIEW_LIBS='$(strip $(call asap7_libs,FF,LVT SLVT RVT))' VIEW_LIBRARY=$(TILE)_ff \
 		VIEW_LIB=$(TILE_VIEWS)/$(TILE)_ff.lib)
 
 # SIGN-OFF
@@ -207,7 +207,7 @@ $(TILE_HANDOFF)/$(TILE)_%.lib: $(TILE_VERDICT) $(TILE_SDC) flow/tile/abstract.tc
 	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_HANDOFF)/$*.log, \
 		VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_SIGNOFF)/parasitics/$(call tile_corner,$*).spef \
 		VIEW_SDC=$(TILE_SDC) SDC_NO_DRIVING_CELL=1 VIEW_SET_RC=$(ASAP7_DIR)/setRC.tcl \
-		VIEW_LIBS='$(strip $(call asap7_libs,$(call tile_corner,$*),LVT SLVT))' VIEW_LIBRARY=$(TILE)_$* VIEW_LIB=$@ \
+		VIEW_LIBS='$(strip $(call asap7_libs,$(call tile_corner,$*),LVT SLVT RVT))' VIEW_LIBRARY=$(TILE)_$* VIEW_LIB=$@ \
 		$(if $(filter ss,$*),VIEW_LEF=$(TILE_HANDOFF)/$(TILE).lef VIEW_SDC_OUT=$(TILE_HANDOFF)/$(TILE).sdc))
 
 # The LEF and the resolved SDC come from the slow corner's session.

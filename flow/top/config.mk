@@ -16,8 +16,8 @@ TOP_TILE_GDS ?= $(TOP_ROOT)/build/mxu_tile/mxu_tile.gds
 export ADDITIONAL_LEFS += $(abspath $(TOP_TILE_VIEWS)/mxu_tile.lef)
 
 # LIBRARIES AND CORNERS
-# LVT comes first, so flops and clock buffers are LVT. RVT is loaded for the
-# ports' driving cell.
+# LVT comes first, so flops and clock buffers are LVT. RVT gives the ports'
+# driving cell, and serves hold repair and the power recovery.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -120,6 +120,19 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
 export TOP_ROUTE_HOLD_TCL = $(TOP_ROOT)/tools/top_route_hold.tcl
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
+
+# POWER RECOVERY
+# After global routing, cells on paths with slack to spare move to a higher
+# threshold and a smaller size (flow/recover_power.tcl). Hold is left to the
+# repair on the routed top. With a setup floor of 20 ps sign-off read
+# +6.5 ps on the broadcast into a tile, and with 35 ps +38.0 ps. The tree
+# keeps its buffer list: with BUFx4 and BUFx8 alone the input port
+# registers came out 47 ps late at FF against the port budgets' reference,
+# and hold at the A ports failed by 5.6 ps. Times are in ps.
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_post.tcl
+export RECOVER_SETUP_FLOOR = 35
+export RECOVER_HOLD_REPAIR = 0
+export RECOVER_HOLD_FLOOR = 12
 
 # FINISH
 # The tiles' own layout is merged into the GDS.

@@ -11,10 +11,10 @@ TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 TOP_BASE := $(TOP_BUILD)/base
 TOP_PATCH_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/patch
 
-# The layout is built from release 1.1's netlist, so that an RTL change
-# reaches it only through the metal-only patch below. A base-layer build
-# from the current RTL sets TOP_LAYOUT_NETLIST to $(TOP_NETLIST).
-TOP_LAYOUT_NETLIST ?= flow/top/base/$(TOP).v
+# The layout is built from the current RTL's netlist. A metal-only change
+# sets TOP_LAYOUT_NETLIST to the netlist of the release whose base layers it
+# keeps, and TOP_PATCH to its change script.
+TOP_LAYOUT_NETLIST ?= $(TOP_NETLIST)
 TOP_THREADS ?= 6
 
 TOP_TILE_VIEWS ?= build/mxu_tile/views_final
@@ -25,11 +25,12 @@ TOP_TILE_GDS ?= build/mxu_tile/mxu_tile.gds
 export TOP_TILE_VIEWS TOP_TILE_GDS
 
 # Cells that neither synthesis nor repair may use: the platform's list, flops
-# without a scan twin, SLVT flops and clock gates, and RVT, which is loaded
-# only for the ports' driving cell.
+# without a scan twin, SLVT flops and clock gates. Synthesis leaves RVT to
+# the ports' driving cell; layout takes it for hold repair and the power
+# recovery.
 TOP_DONT_USE_COMMON := *x1p*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRH* DHL* DLL* \
-	DFFHQN*_ASAP7_75t_SL *_ASAP7_75t_R
-TOP_SYNTH_DONT_USE := $(TOP_DONT_USE_COMMON) *xp*_ASAP7* ICG*_ASAP7_75t_SL
+	DFFHQN*_ASAP7_75t_SL
+TOP_SYNTH_DONT_USE := $(TOP_DONT_USE_COMMON) *xp*_ASAP7* ICG*_ASAP7_75t_SL *_ASAP7_75t_R
 
 # Layout keeps the platform's whole list. The HB1xp67 to HB4xp67 delay
 # cells, once freed for hold repair, broke the kit's deck in and beside
@@ -132,14 +133,15 @@ $(TOP_BUILD)/$(TOP)_cts.txt: $(TOP_RESULTS)/4_cts.odb flow/top/report_stage.tcl 
 # Global routing with repair, detailed routing with antenna repair, and
 # filler cells.
 $(TOP_RESULTS)/5_3_fillcell.odb: private THREADS = $(TOP_THREADS)
-$(eval $(call top_stamp,route,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/top/global_route_pre.tcl tools/top_route_hold.tcl,$(TOP_DONT_USE)))
+$(eval $(call top_stamp,route,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/top/global_route_pre.tcl tools/top_route_hold.tcl \
+	flow/top/global_route_post.tcl flow/recover_power.tcl,$(TOP_DONT_USE)))
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.sum
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-route,$(TOP_BUILD)/route.log)
 
 # Hold repair on the routed top with extracted wires. The result takes the
 # place of the flow's routed database, which the finishing steps read.
-TOP_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+TOP_FILL_CELLS := $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
 	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
 TOP_HOLD_MARGIN := $(shell awk '/^export HOLD_SLACK_MARGIN/ {print $$4}' $(TOP_CONFIG))
@@ -164,18 +166,21 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sum
 
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb ;
 
-# The base layout's DEF is where the patch's frozen check starts.
+# METAL-ONLY CHANGE
+# A later function change is built from spare cells on the routed layout
+# and routed again in metal (flow/top/patch.tcl, with the change itself in
+# the script named by TOP_PATCH). The layout's netlist is then the release's
+# whose base layers it keeps, and the finishing steps run on the patched
+# database as a flow variant of their own. With TOP_PATCH empty the routed
+# layout is the final one.
+TOP_PATCH ?=
+TOP_CHANGED := $(TOP_BUILD)/changed_points
+TOP_FINAL_RESULTS := $(if $(TOP_PATCH),$(TOP_PATCH_RESULTS),$(TOP_RESULTS))
+
+# The base layout's DEF is where the change's frozen check starts.
 $(TOP_BASE)/$(TOP)_final.def: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.def $@
-
-# METAL-ONLY PATCH
-# The function change of release 1.2, built from spare cells on the routed
-# base and routed again in metal (flow/top/patch.tcl, with the change in
-# flow/top/patch_1_2.tcl). The finishing steps then run on the patched
-# database as a flow variant of their own.
-TOP_PATCH := flow/top/patch_1_2.tcl
-TOP_CHANGED := $(TOP_BUILD)/changed_points
 
 # The registers whose next state differs between the layout's netlist and
 # the current RTL's, which the patch must reach and nothing else.
@@ -190,6 +195,7 @@ $(eval $(call top_stamp,patch,$(TOP_RESULTS)/6_1_fill.odb $(TOP_SDC) $(TOP_CHANG
 	tools/wiring_check.tcl,))
 
 $(TOP_PATCH_RESULTS)/5_route.odb: $(TOP_STAMPS)/patch.sum
+	test -n "$(TOP_PATCH)"
 	mkdir -p $(@D)
 	@$(call pnr_script,flow/top/patch.tcl,$(TOP_BUILD)/patch.log,\
 		$(TOP_STAGE_VARS) PATCH_DB=$(TOP_RESULTS)/6_1_fill.odb PATCH_CHANGE=$(TOP_PATCH) PATCH_POINTS=$(TOP_CHANGED)/changed.txt \
@@ -204,40 +210,19 @@ $(eval $(call top_stamp,final_patch,$(TOP_PATCH_RESULTS)/5_route.odb $(TOP_TILE_
 $(TOP_PATCH_RESULTS)/6_final.odb: $(TOP_STAMPS)/final_patch.sum
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),FLOW_VARIANT=patch do-finish do-gds,$(TOP_BUILD)/final_patch.log)
 
+# FINAL LAYOUT
 $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds: private THREADS = $(TOP_THREADS)
-$(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds &: $(TOP_PATCH_RESULTS)/6_final.odb $(TOP_BASE)/$(TOP)_final.def \
+$(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds &: $(TOP_FINAL_RESULTS)/6_final.odb $(if $(TOP_PATCH),$(TOP_BASE)/$(TOP)_final.def) \
 		flow/top/report_stage.tcl flow/top/clock_report.tcl
-	cp $(TOP_PATCH_RESULTS)/6_final.def $(TOP_BUILD)/$(TOP)_final.def
-	cp $(TOP_PATCH_RESULTS)/6_final.gds $(TOP_BUILD)/$(TOP).gds
-	python3 flow/top/patch_wires.py --start $(TOP_BASE)/$(TOP)_final.def --final $(TOP_BUILD)/$(TOP)_final.def \
-		--out $(TOP_BUILD)/patch_wires.txt
+	cp $(TOP_FINAL_RESULTS)/6_final.def $(TOP_BUILD)/$(TOP)_final.def
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_BUILD)/$(TOP).gds
+	$(if $(TOP_PATCH),python3 flow/top/patch_wires.py --start $(TOP_BASE)/$(TOP)_final.def \
+		--final $(TOP_BUILD)/$(TOP)_final.def --out $(TOP_BUILD)/patch_wires.txt)
 	@$(call pnr_script,flow/top/report_stage.tcl,$(TOP_BUILD)/final_report.log,\
-		$(TOP_STAGE_VARS) TOP_DB=$(TOP_PATCH_RESULTS)/6_final.odb TOP_STAGE_SDC=$(TOP_SDC) TOP_PROPAGATED=1 \
-		TOP_SPEF=$(TOP_PATCH_RESULTS)/6_final.spef TOP_REPORT=$(TOP_BUILD)/final.txt \
+		$(TOP_STAGE_VARS) TOP_DB=$(TOP_FINAL_RESULTS)/6_final.odb TOP_STAGE_SDC=$(TOP_SDC) TOP_PROPAGATED=1 \
+		TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef TOP_REPORT=$(TOP_BUILD)/final.txt \
 		TOP_PATHS=$(TOP_BUILD)/final_paths.rpt TOP_CLOCKS=$(TOP_BUILD)/final_clocks.rpt)
 	@cat $(TOP_BUILD)/final.txt
-
-# NEXT BASE-LAYER BUILD
-# The current RTL through placement, the tree and global routing, in a
-# folder of its own, to show that a new base-layer build still closes. The
-# stage's own report gives timing with the global routes' parasitics, the
-# stage report with wires estimated from placement.
-TOP_NEXT_BUILD ?= build/mxu_top_next
-
-.PHONY: top-next-grt top-next-grt-stage
-top-next-grt:
-	$(MAKE) --no-print-directory TOP_BUILD=$(TOP_NEXT_BUILD) TOP_LAYOUT_NETLIST=$(TOP_NEXT_BUILD)/synth/$(TOP).v top-cts
-	$(MAKE) --no-print-directory TOP_BUILD=$(TOP_NEXT_BUILD) TOP_LAYOUT_NETLIST=$(TOP_NEXT_BUILD)/synth/$(TOP).v top-next-grt-stage
-
-top-next-grt-stage: private THREADS = $(TOP_THREADS)
-top-next-grt-stage:
-	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-5_1_grt,$(TOP_BUILD)/global_route.log)
-	grep -E '^(tns max|wns max|worst slack)' $(TOP_BUILD)/reports/asap7/$(TOP)/base/5_global_route.rpt \
-		> $(TOP_BUILD)/global_route.txt
-	@$(call pnr_script,flow/top/report_stage.tcl,$(TOP_BUILD)/global_route_report.log,\
-		$(TOP_STAGE_VARS) TOP_DB=$(TOP_RESULTS)/5_1_grt.odb TOP_STAGE_SDC=$(TOP_SDC) TOP_PROPAGATED=1 \
-		TOP_REPORT=$(TOP_BUILD)/global_route_stage.txt TOP_PATHS=$(TOP_BUILD)/global_route_paths.rpt)
-	@cat $(TOP_BUILD)/global_route.txt $(TOP_BUILD)/global_route_stage.txt
 
 # SIGN-OFF
 # After a change that moves the figures, TOP_SIGNOFF_ARGS=--record renews the
@@ -258,20 +243,7 @@ doc/images/$(TOP)_placed.png: $(TOP_BUILD)/$(TOP)_placed.def flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=640 IMAGE_FILE=$(abspath $@) \
 		openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1
 
-top-image-routed: doc/images/$(TOP)_routed.png doc/images/$(TOP)_spares_northwest.png \
-	doc/images/$(TOP)_patch_north.png doc/images/$(TOP)_patch_south.png
-
-# Close views of the metal-only patch, with its wires alone: the credit rule
-# beside the sequencer and REVISION beside the ring node.
-doc/images/$(TOP)_patch_north.png: $(TOP_BUILD)/$(TOP)_final.def flow/top/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=1000 IMAGE_AREA='27 340 47 349' \
-		IMAGE_PATCH=1 IMAGE_FILE=$(abspath $@) openroad -no_init -no_splash -exit flow/top/image.tcl \
-		> $(TOP_BUILD)/image_patch_north.log 2>&1
-
-doc/images/$(TOP)_patch_south.png: $(TOP_BUILD)/$(TOP)_final.def flow/top/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=1200 IMAGE_AREA='40 0 86 9' \
-		IMAGE_PATCH=1 IMAGE_FILE=$(abspath $@) openroad -no_init -no_splash -exit flow/top/image.tcl \
-		> $(TOP_BUILD)/image_patch_south.log 2>&1
+top-image-routed: doc/images/$(TOP)_routed.png doc/images/$(TOP)_spares_northwest.png
 
 # The northwest corner, 60 um a side: the sequencer's three spare groups and
 # one of the west strip's, on the placed cells.
