@@ -24,7 +24,7 @@ tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_BUILD)/$(TILE)_placed.def
 tile-cts: $(TILE_RESULTS)/4_cts.odb
-tile-route: $(TILE_RESULTS)/5_route.odb
+tile-route: $(TILE_RESULTS)/5_4_eco.odb
 tile-final: $(TILE_BUILD)/$(TILE)_final.def $(TILE_BUILD)/$(TILE).gds
 
 FORCE:
@@ -96,8 +96,27 @@ $(eval $(call tile_stamp,route,$(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) flow/til
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route.sum
 	@$(call tile_timed,route,$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),$(TILE_DONT_USE),do-route,$(TILE_BUILD)/route.log))
 
+# HOLD REPAIR ON THE ROUTED TILE
+# With extracted wires, only the ends under the margin. The result takes the
+# place of the flow's routed database, which the finishing steps read.
+TILE_FILL_CELLS := $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+TILE_HOLD_MARGIN := $(shell awk '/^export HOLD_SLACK_MARGIN/ {print $$4}' $(TILE_CONFIG))
+
+$(eval $(call tile_stamp,eco,$(TILE_RESULTS)/5_3_fillcell.odb $(TILE_CONFIG) $(TILE_SDC) flow/tile/eco.tcl tools/eco_hold.tcl,$(TILE_DONT_USE)))
+
+$(TILE_RESULTS)/5_4_eco.odb: $(TILE_STAMPS)/eco.sum
+	@$(call tile_timed,eco,$(call pnr_script,flow/tile/eco.tcl,$(TILE_BUILD)/eco.log,\
+		$(TILE_LIB_VARS) TILE_DB=$(TILE_RESULTS)/5_3_fillcell.odb TILE_STAGE_SDC=$(TILE_SDC) TILE_DONT_USE='$(TILE_DONT_USE)' \
+		TILE_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules ECO_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules HOLD_SLACK_MARGIN=$(TILE_HOLD_MARGIN) TILE_FILL_CELLS='$(TILE_FILL_CELLS)' \
+		TILE_ECO_ROUND=tools/eco_hold.tcl TILE_ECO_DB=$@))
+	cp $@ $(TILE_RESULTS)/5_route.odb
+	cp $(TILE_RESULTS)/5_3_fillcell.sdc $(TILE_RESULTS)/5_route.sdc 2>/dev/null || true
+
+$(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_RESULTS)/5_route.odb ;
+
 # FINISH
-$(eval $(call tile_stamp,final,$(TILE_RESULTS)/5_route.odb $(TILE_CONFIG),$(TILE_DONT_USE)))
+$(eval $(call tile_stamp,final,$(TILE_RESULTS)/5_4_eco.odb $(TILE_CONFIG),$(TILE_DONT_USE)))
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/final.sum
 	@$(call tile_timed,final,$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),$(TILE_DONT_USE),do-finish do-gds,$(TILE_BUILD)/final.log))

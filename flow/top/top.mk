@@ -147,13 +147,13 @@ TOP_FILL_CELLS := $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t
 TOP_HOLD_MARGIN := $(shell awk '/^export HOLD_SLACK_MARGIN/ {print $$4}' $(TOP_CONFIG))
 
 $(TOP_RESULTS)/5_4_eco.odb: private THREADS = $(TOP_THREADS)
-$(eval $(call top_stamp,eco,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_CONFIG) $(TOP_SDC) flow/top/eco.tcl tools/top_eco.tcl,$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_CONFIG) $(TOP_SDC) flow/top/eco.tcl tools/eco_hold.tcl,$(TOP_DONT_USE)))
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sum
 	@$(call pnr_script,flow/top/eco.tcl,$(TOP_BUILD)/eco.log,\
 		$(TOP_STAGE_VARS) TOP_DB=$(TOP_RESULTS)/5_3_fillcell.odb TOP_STAGE_SDC=$(TOP_SDC) TOP_DONT_USE='$(TOP_DONT_USE)' \
-		TOP_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
-		TOP_ECO_ROUND=tools/top_eco.tcl TOP_ECO_DB=$@)
+		TOP_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules ECO_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
+		TOP_ECO_ROUND=tools/eco_hold.tcl TOP_ECO_DB=$@)
 	cp $@ $(TOP_RESULTS)/5_route.odb
 
 # FINISH
