@@ -253,6 +253,9 @@ tile-equiv-final: $(TILE_BUILD)/equiv_final/report.json
 $(TILE_BUILD)/$(TILE)_placed.v: $(TILE_RESULTS)/3_place.odb flow/tile/write_netlist.tcl
 	$(call pnr_script,flow/tile/write_netlist.tcl,$(TILE_BUILD)/placed_netlist.log,NETLIST_DB=$< NETLIST_FILE=$@)
 
+# Layout brings RVT cells, which synthesis does not use
+$(TILE_BUILD)/equiv_placed/report.json $(TILE_BUILD)/equiv_final/report.json: private SYNTH_LIBS += $(call asap7_libs,SS,RVT)
+
 $(TILE_BUILD)/equiv_placed/report.json: $(TILE_BUILD)/$(TILE)_placed.v
 	@$(call tile_timed,equivalence placed,$(call equivalence,$(TILE),$(TILE_RTL),$<,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv_placed,echo "constants: {scan_en: 0}";,scan_out))
 
