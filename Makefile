@@ -67,7 +67,16 @@ signoff:
 	$(MAKE) top-final
 	$(MAKE) top-signoff
 	$(MAKE) tile-check top-check flat-timing flat-stall-report clock-report scan-shift four-state targets \
-		spares-check spare-trial route-counts
+		spares-check spare-trial route-counts power-breakdown
+
+# POWER BREAKDOWN
+# Each level's power by class, function, threshold and drive, from its
+# sign-off run.
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p build/checks
+	$(PYTHON) checks/power_breakdown.py --run build/signoff/mxu_tile --level mxu_tile --out build/checks/power_mxu_tile.txt
+	$(PYTHON) checks/power_breakdown.py --run build/signoff/mxu_top --level mxu_top --out build/checks/power_mxu_top.txt
 
 targets:
 	$(PYTHON) checks/targets.py \

@@ -11,6 +11,7 @@ set ::recover_floor $::env(RECOVER_SETUP_FLOOR)
 set ::recover_hold_floor $::env(RECOVER_HOLD_FLOOR)
 set ::recover_steps {100 50 25 12}
 set ::recover_dont_use $::env(DONT_USE_CELLS)
+set ::recover_keep [expr {[info exists ::env(RECOVER_KEEP)] ? $::env(RECOVER_KEEP) : ""}]
 
 proc recover_dont_use {name} {
     foreach pattern $::recover_dont_use {
@@ -98,6 +99,11 @@ proc recover_target {master kind} {
 proc recover_candidate {inst clock_insts} {
     if {[$inst isDoNotTouch] || [dict exists $clock_insts [$inst getName]]} {
         return 0
+    }
+    foreach pattern $::recover_keep {
+        if {[string match $pattern [$inst getName]]} {
+            return 0
+        }
     }
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} {

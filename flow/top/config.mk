@@ -133,6 +133,9 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_post.tcl
 export RECOVER_SETUP_FLOOR = 35
 export RECOVER_HOLD_REPAIR = 0
 export RECOVER_HOLD_FLOOR = 12
+# The drain capture registers stay LVT. As RVT they read +4.6 ps of hold at
+# sign-off from a tile's drain output, against +5.6 ps as LVT in release 1.2.
+export RECOVER_KEEP = u_drain.capture*
 
 # FINISH
 # The tiles' own layout is merged into the GDS.

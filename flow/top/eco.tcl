@@ -18,6 +18,11 @@ set_dont_use $::env(TOP_DONT_USE)
 extract_parasitics -ext_model_file $::env(TOP_RC_RULES)
 read_sdc $::env(TOP_STAGE_SDC)
 set_propagated_clock [all_clocks]
+
+# Sign-off read hold from the tiles' drain outputs into the capture
+# registers at +5.0 ps, some 7 ps under this session's figure with the margin
+# of 12 ps, so the repair sees 3 ps more hold uncertainty at those registers.
+set_clock_uncertainty -hold [expr {8 + 3}] [get_pins -hierarchical u_drain.capture*/CLK]
 extract_parasitics -ext_model_file $::env(TOP_RC_RULES)
 report_worst_slack -min
 report_worst_slack -max
