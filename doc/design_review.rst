@@ -4,7 +4,8 @@ Mugwort-MXU design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later from a reading of the plan and the
 requirements. Findings R14 to R18 were found after release 1.1, from the case
-of a receiver reset alone while the core runs on. Each finding below was shown
+of a receiver reset alone while the core runs on, and R19 to R21 while the
+power recovery of release 1.3 was planned. Each finding below was shown
 by a concrete case. The table gives the case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs. The run ``test=credit_cap,consumer_reset,revision`` runs its
@@ -206,3 +207,40 @@ alone with ``+test=NAME``.
        its own value.
      - ``test=revision``: a REVISION read, a write to it, and a read in the
        first ring cycle after the ring reset.
+   * - R19
+     - A metal change takes a spare register, which now runs on its group's
+       spare clock gate with the enable tied low. The change rewires D but
+       leaves the enable on the tie-low net. The register never captures,
+       and since the timing constraints hold spare gate enables open, timing
+       does not show it.
+     - serious
+     - A change that takes a spare register moves its gate's ENA to the
+       group's tie-high net as well as rewiring D. The spare check fails a
+       used register whose gate is still tied off, and the spare trial wires
+       one register through its gate and shows it capture.
+     - Spare check and spare trial of the release run (run 025).
+   * - R20
+     - The power recovery moves cells to a higher threshold and a smaller
+       size where setup has slack. A smaller driver speeds its fan-in's
+       paths and a slower register changes its neighbours' hold, so hold at
+       FF can fall, most of all at input ports that already need padding.
+       An early trial read +1.7 ps at sign-off on ``rst_in`` into
+       ``t0_reset``.
+     - serious
+     - Every move that leaves a pin under the hold floor at FF is taken
+       back, and the tile pads hold again to its margin of 10 ps after the
+       recovery. The top's hold repair on the routed layout runs after it.
+       Hold at FF must stay at +5 ps or more at each level and flat.
+     - Sign-off slack and flat timing of the release run (run 025); the
+       trials in run 023.
+   * - R21
+     - A downsized driver gives slower edges and can break a slew or
+       capacitance limit, and a new mix of thresholds moves current
+       between rows, so the static IR drop of a level can change.
+     - moderate
+     - A size move is taken back whenever the count of slew and
+       capacitance violations in the flow rises. Sign-off's electrical and
+       IR checks run on the new layouts, with the drop limits of 1% (tile),
+       2% (top) and 3% together.
+     - Sign-off electrical and IR checks and the IR split of the release
+       run (run 025).

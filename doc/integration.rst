@@ -362,7 +362,7 @@ every spare cell with its group, master, place and orientation in
 ``mxu_tile_spares.txt`` and ``mxu_top_spares.txt``, made from the routed
 DEF that each level's sign-off run read.
 
-.. list-table:: Spare cells, release 1.1
+.. list-table:: Spare cells, release 1.3
    :header-rows: 1
 
    * - level
@@ -371,20 +371,20 @@ DEF that each level's sign-off run read.
      - where
    * - ``mxu_tile`` (in each of the sixteen tiles)
      - 16
-     - 304, 1.4% of the tile's cells
+     - 336, 1.6% of the tile's cells
      - a 4 by 4 grid over the core, one group every 19 um
    * - ``mxu_top``
      - 20
-     - 380, 1.3% of the top's cells
+     - 420, 1.5% of the top's cells
      - three in the sequencer corner, four in the west strip and five in
        the east strip (one beside each tile row, and one at mid-height by
        the result registers), four each in the north and south strips (one
        beside each tile column)
 
-Release 1.2 uses nine of the top's spares, two in group 02 and seven in
-group 16 (section "Release 1.2, a metal-only change"). The hand-off's list
-of the top leaves them out and names them in its header, and 371 free
-spare cells remain at the top, tie cells included.
+In release 1.3 every spare of both levels is free. Release 1.2 used nine
+of the top's spares on release 1.1's layout (section "Release 1.2, a
+metal-only change"). The hand-off's list leaves out any used spare and names
+it in its header.
 
 Each group has two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, two INVx2, an
 AOI21x1, an OAI21x1, an AOI22x1, an OAI22x1, an AO22x1 (with an inverter, a
@@ -447,6 +447,36 @@ How a change reaches them:
 The spare registers count in the chain lengths below and in the clock
 figures, and sign-off times their shift paths like those of any other
 chain stage, through the case analysis above.
+
+Release 1.3, a new base-layer build
+-----------------------------------
+
+Release 1.3 lays both levels out again from the RTL of release 1.2. The
+function, the ports, the pin places, the outlines, the registers and the
+ring map are release 1.2's, REVISION still reads 0x0102, and the testbench
+and its cases are unchanged. Every mask of both levels changes, base layers
+included, and every view of the hand-off is new. What changed for chip
+integration:
+
+- Power. Cells with slack to spare moved to RVT and to smaller sizes after
+  global routing, the tile's clock tree lost its BUFx12 leaves, and the
+  spare registers now run on a spare clock gate that is tied off. The
+  unit's power on the workload and its split are in section "Power".
+- Threshold mix. Both levels now hold RVT cells, registers among them, so
+  chip-level timing and power need the RVT Liberty files of the kit as
+  well as LVT and SLVT. The tile's Liberty views already include them.
+- Spare gates. Both levels' constraints hold ``spare_g*_gate_0/ENA`` at 1
+  by case analysis (section "Spare cells"); chip-level constraints must do
+  the same.
+- Hold. The tile's hold is repaired on the routed tile with extracted
+  wires, as the top's is.
+
+What chip integration runs again: the GDS merge of the new top (with the
+tiles), LVS and DRC of the merged layout, chip-level timing with the new
+netlists, parasitics and Liberty views of both levels, and the chip's power
+and IR analysis with the new figures. Release 1.2's metal-only change does
+not carry over to these masks by patch: it is part of the RTL that release
+1.3 was built from.
 
 Release 1.2, a metal-only change
 --------------------------------

@@ -410,7 +410,10 @@ M2 to M6, with M1 and M2 rails, M5 and M6 straps and supply pins on M6.
 The routed tile holds 3,340 um2 of cells (21,033 cells with its taps and
 hold buffers), so 58% final utilization needs 5,760 um2 of core. The tile's
 outline is therefore a die of 78.515 um by 78.515 um with a core of
-76.30 um by 76.14 um, which the routed tile fills to 58.0%.
+76.30 um by 76.14 um, which the routed tile fills to 58.0%. The outline
+is fixed. In release 1.3 the routed tile fills it to 60.1%, because the
+hold repair on the routed tile, the spare clock gates and a tree of smaller
+buffers add cells.
 
 Top. Sixteen tiles in the same orientation, with channels of at most 10 um.
 Strips around the array hold the top's own cells: west (A ingress, launch
@@ -431,7 +434,10 @@ central channel to the centre of the sixteen tile clock pins, on M6 and M7 at
 double width and spacing, then an H-tree to the tile clock pins, and branches
 to the strips balanced against the tile's internal latency. The H-tree starts
 at a buffer at its centre, so that every tile clock pin is equally far from
-it, and its buffers are fixed where the tree puts them.
+it, and its buffers are fixed where the tree puts them. Inside the tile the tree
+builder uses BUFx4 and BUFx8. With BUFx12 as well it built leaves of BUFx8
+and BUFx12 for about 18 registers each, which bought a skew of 6.4 ps where
+the budgets need far less, for 0.06 mW more a tile than without BUFx12.
 
 Spare cells
 ~~~~~~~~~~~
@@ -522,10 +528,10 @@ registers, and one beside each tile column in the north strip (B ingress and
 credit counter) and in the south strip (ring node, resets, clock entry).
 None lies in a channel between tile rows or in a launch region.
 
-Count. The tile carries 336 spare cells, 1.6% of its cells without taps,
-and the top 420, 1.4% of its own. The figures of the release stand in the
-README. They add 0.8 points to the tile's utilization (58.4% without them,
-59.1% with them, routed).
+Count. The tile carries 336 spare cells, 1.5% of its cells without taps,
+and the top 420, 1.5% of its own. The figures of the release stand in the
+README. They add 0.8 points to the tile's utilization (59.3% without them,
+60.1% with them, routed, in release 1.3).
 
 How they are held. Gate inputs, register D pins and the clock gate's enable
 are on their group's tie-low nets, and gate outputs are unconnected. Every
@@ -632,8 +638,27 @@ layouts of commit 6a612dd). That figure is reported for information only.
 IR drop. Static drop is at most 3% of each rail, shared as 1% inside the tile
 and 2% in the top, because the two levels' drops add.
 
-Threshold voltage. SLVT is at most 25% of cells at each level. Synthesis uses
-LVT first, so flops and clock buffers are LVT.
+Threshold voltage. SLVT is at most 25% of cells at each level, the product's
+leakage budget, and from release 1.3 no higher than release 1.2's share
+(15.0% tile, 3.0% top). Synthesis maps to LVT and SLVT, LVT first, so flops,
+clock buffers, clock gates and taps start as LVT. After global routing a
+power recovery step moves logic cells and registers whose paths have slack
+above a floor one threshold up (SLVT to LVT, LVT to RVT), and logic cells one
+size down where the smaller cell fits the same site. A move that leaves a
+path under the setup floor at SS, or a pin under the hold floor at FF, is
+taken back, and so is a size move that adds a slew or capacitance violation.
+The floors are set in the flow's timing at global routing, 14 ps in the tile
+and 35 ps in the top, which keep sign-off's setup above 10 ps in both. The
+tile pads hold again to its margin of 10 ps afterwards, and the top repairs
+hold on its routed layout. Clock buffers and clock gates keep their cells,
+since the trees are balanced as built.
+
+Power. The unit draws at most 231.0 mW at TT on the workload
+(``test=workload`` at the 1.2 GHz period, parasitics extracted by
+sign-off), 5% below release 1.2's 243.2 mW. The chip carries 512 units, so a
+milliwatt of the unit is half a watt of the chip. Sixteen tiles draw over 90%
+of it, and in a tile the registers of the lane stages, clocked on nearly
+every cycle of the workload, and the clock tree take most.
 
 Cells. The tile is estimated at 27,000 cells and the top at 17,000 of its own.
 The sign-off ceilings are twice these.

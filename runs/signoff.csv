@@ -8,19 +8,19 @@ mxu_tile,bench_small_k16_block_cycles,32
 mxu_tile,bench_small_k24_block_cycles,32
 mxu_tile,bench_small_k8_block_cycles,32
 mxu_tile,bench_stall_pct,28
-mxu_tile,cell_area_um2,3395.73
+mxu_tile,cell_area_um2,3461.26
 mxu_tile,core_area_um2,5809.63
 mxu_tile,die_area_um2,6164.61
 mxu_tile,excepted_endpoints,942
-mxu_tile,exceptions,4
-mxu_tile,hold_slack_ns,0.006103
-mxu_tile,max_delays_ns,1.44093
+mxu_tile,exceptions,5
+mxu_tile,hold_slack_ns,0.009508
+mxu_tile,max_delays_ns,1.44689
 mxu_tile,period_ns,0.833
-mxu_tile,power_mw,14.205
-mxu_tile,setup_slack_ns,0.010142
+mxu_tile,power_mw,13.4791
+mxu_tile,setup_slack_ns,0.010028
 mxu_tile,synth_cells,18865
 mxu_tile,timed_endpoints,17244
-mxu_tile,wire_length_um,122912
+mxu_tile,wire_length_um,125042
 mxu_top,bench_block_cycles,128
 mxu_top,bench_cycles,1066
 mxu_top,bench_gap_a_drain_cycles,41
@@ -30,17 +30,17 @@ mxu_top,bench_small_k16_block_cycles,32
 mxu_top,bench_small_k24_block_cycles,32
 mxu_top,bench_small_k8_block_cycles,32
 mxu_top,bench_stall_pct,28
-mxu_top,cell_area_um2,4298.08
+mxu_top,cell_area_um2,4038.44
 mxu_top,core_area_um2,125225
 mxu_top,die_area_um2,126862
 mxu_top,excepted_endpoints,1216
-mxu_top,exceptions,13
-mxu_top,hold_slack_ns,0.00556
+mxu_top,exceptions,14
+mxu_top,hold_slack_ns,0.008138
 mxu_top,max_delays_ns,1.048
 mxu_top,period_ns,0.833
-mxu_top,power_mw,243.233
-mxu_top,setup_slack_ns,0.079022
+mxu_top,power_mw,230.256
+mxu_top,setup_slack_ns,0.039179
 mxu_top,stalled_run_identical,0
-mxu_top,synth_cells,12232
+mxu_top,synth_cells,12207
 mxu_top,timed_endpoints,34784
-mxu_top,wire_length_um,333688
+mxu_top,wire_length_um,321776
