@@ -591,10 +591,12 @@ staggered by 21 um:
      - 64, an 8 by 8 array
      - (33.08, 33.0) um to (327.08, 327.0) um
 
-The top's sign-off run gives 243.2 mW on the workload bench at TT and
-0.70 V, of which 227.3 mW is the sixteen tiles at 14.20 mW each. That is
-about 347 mA in each supply, 4.3 mA for each VDD point and 5.4 mA for each
-VSS point on average.
+The top's sign-off run gives 230.3 mW on the workload bench at TT and
+0.70 V, of which 215.7 mW is the sixteen tiles at 13.48 mW each (release
+1.2: 243.2 mW, tiles at 14.20 mW). That is about 329 mA in each supply,
+4.1 mA for each VDD point and 5.1 mA for each VSS point on average. Both
+levels now hold RVT cells besides LVT and SLVT, so the chip's power and
+timing analysis reads all three threshold libraries.
 
 .. list-table:: Static IR drop, budget and sign-off figure
    :header-rows: 1
@@ -605,31 +607,34 @@ VSS point on average.
      - run
    * - tile
      - 1%
-     - 0.29%
-     - run 021
+     - 0.27%
+     - run 024
    * - top, with each tile at its own run's power
      - 2%
-     - 1.06% VDD, 1.22% VSS
-     - run 021
+     - 1.00% VDD, 1.15% VSS
+     - run 024
    * - both together
      - 3%
-     - 1.51%
-     - run 021
+     - 1.42%
+     - run 024
 
 The worst points lie in the west tiles of the lower two tile rows, tile
-(2, 0) for VDD and tile (3, 0) for VSS.
+(2, 0) for VDD and tile (3, 0) for VSS, as in release 1.2.
 
 Open items and thin margins
 ---------------------------
 
 Nothing is pending. The thinnest margins are these:
 
-- Hold at FF: +6.1 ps inside the tile, +5.6 ps at the top (a tile's drain
-  output into a capture register), +6.2 ps in flat timing of both levels
-  (+5.6 ps with the sign-off parasitics).
-- The tile clock pins of tile rows 1 and 3 arrive about 13 ps after those of
-  rows 0 and 2, by the H-tree's construction. The skew of 47.9 ps includes
-  it.
+- Hold at FF: +9.5 ps inside the tile, +8.1 ps at the top, +5.5 ps in
+  flat timing of both levels with the flow's parasitics (``a_data`` into an
+  A port register, also the stall report's worst at FF).
+- Setup at the top is +39.2 ps, against +79.0 ps in release 1.2, because
+  the power recovery spent the slack above its floor.
+- The tile clock pins arrive over 15 ps at SS (294.6 to 309.6 ps in the
+  flow's report), most of it the step between tile rows that the H-tree
+  has by construction. The flat skew of 56.8 ps includes it, and 22 ps of
+  skew inside the tile.
 - A metal-only change at the top has to route again, until none is left,
   the port nets that the router opens near the die's edge at the end of a
   pass (section "Spare cells"). Release 1.2's patch therefore changed wires

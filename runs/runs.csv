@@ -57,3 +57,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 020,2026-12-21,40a5995,top,global_route,75.6,0.0,,,,27721,4209.8,,"changed RTL through global routing in build/mxu_top_next (flow report); release 1.1's base +56.1 ps at the same stage"
 021,2026-12-21,40a5995,tile,signoff,10.1,0.0,6.1,0,0,21501,3395.7,58.9,"release 1.2 run from a clean checkout without --record: SIGNOFF PASS, record check against release 1.1 passed; layout equal to release 1.1's byte for byte"
 021,2026-12-21,40a5995,top,signoff,79.0,0.0,5.6,0,0,28558,4298.1,,"release 1.2 run from a clean checkout without --record: SIGNOFF PASS with [frozen] (0 cells changed, 262 nets rerouted), record check 25 of 25; synth_cells and wire length moved under 0.3% and were then recorded; 5338 s for make signoff"
+022,2026-12-21,cd69251,tile,signoff,10.1,0.0,6.1,0,0,21501,3395.7,58.9,"release 1.2 rebuilt for the power breakdown: layouts equal run 021's byte for byte; 14.205 mW a tile"
+022,2026-12-21,cd69251,top,power,,,,,,28558,4298.1,,"release 1.2 rebuilt, --only power,ir: 243.23 mW for the unit, 15.95 mW of it the top's own"
+023,2026-12-21,774a94c+,tile,signoff,11.5,0.0,9.3,,,,,,"trial A4 of the power recovery, --only slack,power: 13.579 mW; trials A to M2 in the record"
+023,2026-12-21,774a94c+,top,signoff,38.0,0.0,7.6,,,28502,4135.0,,"trial T3 on release 1.2's tile views, --only power,slack: top's own 14.75 mW"
+024,2026-12-21,69702b8,tile,signoff,10.0,0.0,9.5,0,0,22401,3461.3,60.1,"release 1.3 candidate: SIGNOFF PASS with --record; 13.479 mW; against release 1.2's row power and exceptions moved"
+024,2026-12-21,a6e859b,top,signoff,39.2,0.0,8.1,0,,27373,4038.4,,"release 1.3 candidate, all checks but drc with --record: 230.26 mW; against release 1.2's row power, setup, cell area, wire length and exceptions moved"
