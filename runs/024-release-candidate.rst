@@ -97,8 +97,19 @@ then saw 3 ps more hold uncertainty at those registers
      - synthesis of the same RTL without release 1.1's netlist in the
        layout (the figure is from synthesis either way)
 
-A run without ``--record`` on the third layout, with release 1.2's row,
-was started at the same time (see below).
+A run without ``--record`` on the third layout, with release 1.2's row in
+a second checkout of the same commit, ran at the same time. It failed only
+``record``, on the same five figures:
+
+.. code-block:: text
+
+   FAIL  record       19 of 24 items passed
+           fail cell_area_um2: 4038.4, recorded as 4298.1 (within 86)
+           fail exceptions: 14, recorded as 13 (within 0.02)
+           fail power_mw: 230.26, recorded as 243.23 (within 4.86)
+           fail setup_slack_ns: 0.039179, recorded as 0.079022 (within 0.0167)
+           fail wire_length_um: 3.2178e+05, recorded as 3.3369e+05 (within 6.67e+03)
+   SIGNOFF FAIL mxu_top (not signed off): 28 passed; failed: record
 
 The project's own checks on the third top layout (flow parasitics):
 flat timing +12.2 ps setup at SS and +5.5 ps hold at FF (``a_data`` into a
