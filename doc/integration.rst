@@ -492,18 +492,18 @@ changes"):
 
 The tile is unchanged. Its views are release 1.1's, byte for byte.
 
-``make top-final`` builds the base from release 1.1's netlist of the top,
-committed as ``flow/top/base/mxu_top.v``, so the base layout is release
-1.1's DEF byte for byte (sha256 ``a63900d3...``) while the RTL moves on. The
-patch stage (``make top-patch``, ``flow/top/patch.tcl``) then works on the
-routed base:
+At commit ``40a5995``, ``make top-final`` builds the base from release
+1.1's netlist of the top, committed there as ``flow/top/base/mxu_top.v``, so
+the base layout is release 1.1's DEF byte for byte (sha256
+``a63900d3...``) while the RTL moves on. The patch stage (``make
+top-patch``, ``flow/top/patch.tcl``) then works on the routed base:
 
 1. Synthesis of the current RTL is compared with the base netlist, registers
    paired by name, and lists the registers whose next state differs
    (``build/mxu_top/changed_points/changed.txt``): ``credits[3:0]`` and
    ``credits_left`` of the sequencer, ``out_data[1]`` and ``out_data[8]``
    of the ring node.
-2. ``flow/top/patch_1_2.tcl`` builds the difference from spare gates of the
+2. ``flow/top/patch_1_2.tcl`` (at ``40a5995``) builds the difference from spare gates of the
    nearest group with the kinds it needs, found by name, and takes their
    inputs off the tie nets. The stage fails unless every changed register
    sees a used spare and every used spare reaches a changed register.
