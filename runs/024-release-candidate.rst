@@ -72,8 +72,8 @@ then saw 3 ps more hold uncertainty at those registers
    * - setup_slack_ns
      - 0.079022
      - 0.039179
-     - recovery down to its floor of 35 ps in the flow; the worst path is a
-       launch register into a tile's T0 input
+     - recovery down to its floor of 35 ps in the flow; the worst path runs
+       from the A ingress control into the launch registers of row 3
    * - hold_slack_ns
      - 0.00556
      - 0.008138

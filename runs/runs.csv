@@ -63,3 +63,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 023,2026-12-21,774a94c+,top,signoff,38.0,0.0,7.6,,,28502,4135.0,,"trial T3 on release 1.2's tile views, --only power,slack: top's own 14.75 mW"
 024,2026-12-21,69702b8,tile,signoff,10.0,0.0,9.5,0,0,22401,3461.3,60.1,"release 1.3 candidate: SIGNOFF PASS with --record; 13.479 mW; against release 1.2's row power and exceptions moved"
 024,2026-12-21,a6e859b,top,signoff,39.2,0.0,8.1,0,,27373,4038.4,,"release 1.3 candidate, all checks but drc with --record: 230.26 mW; against release 1.2's row power, setup, cell area, wire length and exceptions moved"
+025,2026-12-21,760b55d,tile,signoff,10.0,0.0,9.5,0,0,22401,3461.3,60.1,"release 1.3 run from a clean checkout without --record: SIGNOFF PASS, record 24 of 24 against run 024's row; 13.48 mW"
+025,2026-12-21,760b55d,top,signoff,39.2,0.0,8.1,0,0,27373,4038.4,,"release 1.3 run from a clean checkout without --record: SIGNOFF PASS, record 25 of 25; 230.26 mW for the unit; 5837 s for make signoff; hand-off passed, every view changed against release 1.2"
