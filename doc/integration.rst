@@ -608,15 +608,15 @@ timing analysis reads all three threshold libraries.
    * - tile
      - 1%
      - 0.27%
-     - run 024
+     - run 025
    * - top, with each tile at its own run's power
      - 2%
      - 1.00% VDD, 1.15% VSS
-     - run 024
+     - run 025
    * - both together
      - 3%
-     - 1.42%
-     - run 024
+     - 1.43%
+     - run 025
 
 The worst points lie in the west tiles of the lower two tile rows, tile
 (2, 0) for VDD and tile (3, 0) for VSS, as in release 1.2.
