@@ -229,7 +229,8 @@ alone with ``+test=NAME``.
      - serious
      - Every move that leaves a pin under the hold floor at FF is taken
        back, and the tile pads hold again to its margin of 10 ps after the
-       recovery. The top's hold repair on the routed layout runs after it.
+       recovery. Both levels then repair hold on the routed layout with
+       extracted wires.
        Hold at FF must stay at +5 ps or more at each level and flat.
      - Sign-off slack and flat timing of the release run (run 025); the
        trials in run 023.

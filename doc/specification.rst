@@ -436,8 +436,10 @@ to the strips balanced against the tile's internal latency. The H-tree starts
 at a buffer at its centre, so that every tile clock pin is equally far from
 it, and its buffers are fixed where the tree puts them. Inside the tile the tree
 builder uses BUFx4 and BUFx8. With BUFx12 as well it built leaves of BUFx8
-and BUFx12 for about 18 registers each, which bought a skew of 6.4 ps where
-the budgets need far less, for 0.06 mW more a tile than without BUFx12.
+and BUFx12 for about 18 registers each and held the skew to 6.4 ps, tighter
+than any budget asks. Without BUFx12 the tree has more, smaller buffers and
+22 ps of skew, and the tile's power is within 0.01 mW of a build with
+BUFx12, so the tree is a small lever.
 
 Spare cells
 ~~~~~~~~~~~
@@ -648,9 +650,10 @@ size down where the smaller cell fits the same site. A move that leaves a
 path under the setup floor at SS, or a pin under the hold floor at FF, is
 taken back, and so is a size move that adds a slew or capacitance violation.
 The floors are set in the flow's timing at global routing, 14 ps in the tile
-and 35 ps in the top, which keep sign-off's setup above 10 ps in both. The
-tile pads hold again to its margin of 10 ps afterwards, and the top repairs
-hold on its routed layout. Clock buffers and clock gates keep their cells,
+and 35 ps in the top, which left +10.0 ps and +39.2 ps of setup at
+sign-off. The
+tile pads hold again to its margin of 10 ps afterwards, and both levels
+repair hold on the routed layout with extracted wires. Clock buffers and clock gates keep their cells,
 since the trees are balanced as built.
 
 Power. The unit draws at most 231.0 mW at TT on the workload

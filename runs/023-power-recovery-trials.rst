@@ -46,8 +46,12 @@ Tile
      - +10.0 / +4.3 ps
    * - M2
      - M1 with hold repaired on the routed tile
-     - see run 024
+     - 13.479 mW (run 024)
      - +10.0 / +9.5 ps
+   * - M3
+     - M1 with BUFx12 back in the tree's list (206 buffers against 352)
+     - 13.482 mW
+     - not run (flow +4.5 ps setup)
 
 - The recovery moves about 5,000 cells a trial, most of them LVT logic to
   RVT, and about 3,000 of the 4,031 registers to RVT once registers are
@@ -66,6 +70,9 @@ Tile
   extracted, which hold padded at global routing cannot see. M2 adds the
   top's routed hold repair to the tile, with the constraints read after
   extraction as sign-off reads them.
+- With the spare gates in, the tree without BUFx12 (M2) and with it (M3)
+  gave the same power within 0.003 mW (M3 without the routed hold repair),
+  so the tree lever gained its 0.06 mW only in the earlier trials.
 - A recovery floor of 10 ps gave +7.6 ps of setup at sign-off (A2), 14 ps
   gave +11.5 ps (A4).
 
