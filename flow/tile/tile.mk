@@ -264,3 +264,18 @@ $(TILE_BUILD)/equiv_synth/report.json: $(TILE_NETLIST)
 
 $(TILE_BUILD)/equiv_final/report.json: $(TILE_RESULTS)/6_final.odb
 	@$(call tile_timed,equivalence final,$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_RESULTS)/6_final.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv_final,echo "constants: {scan_en: 0}";,scan_out))
+
+# AREA BREAKDOWN
+# The routed tile's cell area by function and by origin: each saved stage's
+# instances, then the table (build/checks/area_mxu_tile.txt).
+TILE_AREA_STAGES := 1_synth 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_4_eco 6_final
+
+.PHONY: tile-area
+tile-area: $(TILE_BUILD)/$(TILE)_final.def flow/stage_instances.tcl checks/area_breakdown.py
+	@mkdir -p $(TILE_BUILD)/area build/checks
+	@for stage in $(TILE_AREA_STAGES); do \
+	  $(call pnr_script,flow/stage_instances.tcl,$(TILE_BUILD)/area/$$stage.log,\
+		STAGE_DB=$(TILE_RESULTS)/$$stage.odb STAGE_LIST=$(TILE_BUILD)/area/$$stage.txt) || exit 1; \
+	done
+	$(PYTHON) checks/area_breakdown.py --netlist $(TILE_RESULTS)/6_final.v --stages $(TILE_BUILD)/area \
+		--lefs $(ASAP7_DIR)/lef --def $(TILE_BUILD)/$(TILE)_final.def --out build/checks/area_mxu_tile.txt
