@@ -1,3 +1,6 @@
+# Shift paths run along the tree's branches from here on
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # PORT BUDGETS AFTER THE TREE
 # The constraints are read again with the tree built, so that port delays
 # count from the mean clock arrival at the registers. Timing is repaired

@@ -83,7 +83,8 @@ $(TILE_BUILD)/$(TILE)_placed.def: $(TILE_RESULTS)/3_place.odb flow/tile/report_s
 	@cat $(TILE_BUILD)/placed.txt
 
 # CLOCK TREE
-TILE_CTS_INPUTS := $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_SDC) flow/tile/cts_pre.tcl flow/tile/cts_post.tcl
+TILE_CTS_INPUTS := $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_SDC) flow/tile/cts_pre.tcl flow/tile/cts_post.tcl \
+	flow/tile/scan_order.tcl
 
 $(eval $(call tile_stamp,cts,$(TILE_CTS_INPUTS),$(TILE_DONT_USE)))
 
