@@ -17,6 +17,7 @@ SYNTH_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_EFFORT ?= medium
 
 # SYNTHESIS
 # $(call synthesize,top,sources,sdc,out folder,cells not to use,black boxes)
@@ -27,7 +28,7 @@ synthesize = mkdir -p $(4) && \
 	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
 	SYNTH_DONT_USE='$(5)' SYNTH_BLACKBOXES='$(6)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
-	SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS=$(THREADS) \
 	gatesyn $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 \
 	|| { tail -20 $(4)/synth.log; false; }
 

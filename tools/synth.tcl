@@ -33,7 +33,7 @@ read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -stages $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist $out/$top.v
 report_cell_usage > $out/cells.txt
