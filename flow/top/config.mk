@@ -9,9 +9,10 @@ export VERILOG_FILES = $(sort $(wildcard $(TOP_ROOT)/rtl/mxu_*.v))
 export SDC_FILE = $(TOP_ROOT)/constraints/mxu_top.sdc
 
 # TILE VIEWS
-# The routed tile's hand-off views. The placed views in build/mxu_tile/views
-# have an ideal clock, whose pin loads the tree with 355 fF.
-TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/mxu_tile/views_final
+# Routed tile's hand-off views: release 1.3's, which the kept top was laid
+# out on (top.mk). The placed views in build/mxu_tile/views have an ideal
+# clock, whose pin loads the tree with 355 fF.
+TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/mxu_top/release_1_3
 TOP_TILE_GDS ?= $(TOP_ROOT)/build/mxu_tile/mxu_tile.gds
 export ADDITIONAL_LEFS += $(abspath $(TOP_TILE_VIEWS)/mxu_tile.lef)
 

@@ -17,12 +17,34 @@ TOP_PATCH_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/patch
 TOP_LAYOUT_NETLIST ?= $(TOP_NETLIST)
 TOP_THREADS ?= 6
 
-TOP_TILE_VIEWS ?= build/mxu_tile/views_final
+# The tile's views that the top is laid out on. Release 1.4 keeps release
+# 1.3's routed top, so the layout reads release 1.3's tile abstract
+# (flow/top/release_1_3/), which rebuilds that top byte for byte; sign-off
+# times the top with the current tile's views and merges its GDS. A new
+# base-layer build of the top sets TOP_TILE_VIEWS=build/mxu_tile/views_final.
+TOP_KEPT := $(TOP_BUILD)/release_1_3
+TOP_TILE_VIEWS ?= $(TOP_KEPT)
 TOP_TILE_LEF := $(TOP_TILE_VIEWS)/mxu_tile.lef
 TOP_TILE_SLOW := $(TOP_TILE_VIEWS)/mxu_tile_ss.lib
 TOP_TILE_FAST := $(TOP_TILE_VIEWS)/mxu_tile_ff.lib
 TOP_TILE_GDS ?= build/mxu_tile/mxu_tile.gds
 export TOP_TILE_VIEWS TOP_TILE_GDS
+
+$(TOP_KEPT)/mxu_tile.lef: flow/top/release_1_3/mxu_tile.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_KEPT)/%.lib: flow/top/release_1_3/%.lib.gz
+	mkdir -p $(@D)
+	gzip -dc $< > $@
+
+# Release 1.3's routed top, the start that sign-off's [frozen] compares with
+$(TOP_KEPT)/$(TOP)_final.def: flow/top/release_1_3/$(TOP)_final.def.xz
+	mkdir -p $(@D)
+	xz -dc $< > $@
+
+.PHONY: top-kept
+top-kept: $(TOP_KEPT)/$(TOP)_final.def
 
 # Cells that neither synthesis nor repair may use: the platform's list, flops
 # without a scan twin, SLVT flops and clock gates. Synthesis leaves RVT to
@@ -229,7 +251,7 @@ $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds &: $(TOP_FINAL_RESULTS)/6_
 # top's row of runs/signoff.csv.
 TOP_SIGNOFF_ARGS ?=
 
-top-signoff: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds
+top-signoff: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds $(TOP_KEPT)/$(TOP)_final.def
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS)
 
 # CHECKS
