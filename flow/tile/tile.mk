@@ -200,8 +200,15 @@ TILE_SIGNOFF_ARGS ?=
 .PHONY: tile-signoff
 tile-signoff: $(TILE_VERDICT)
 
-$(TILE_VERDICT): $(TILE_BUILD)/$(TILE)_final.def $(TILE_BUILD)/$(TILE).gds $(TILE_NETLIST) $(TILE_SDC) \
-		$(TILE_DESIGN) signoff/$(TILE).toml signoff/$(TILE).limits.toml
+# The run depends on the content of what it reads, as the stages do: the
+# layout, the netlist, the constraints, the design's sources, the bench and
+# its cases, and the configuration.
+TILE_SIGNOFF_INPUTS := $(TILE_BUILD)/$(TILE)_final.def $(TILE_BUILD)/$(TILE).gds $(TILE_NETLIST) $(TILE_SDC) \
+	$(TILE_DESIGN) $(sort $(wildcard rtl/*.v tb/*.sv tb/pending tb/runs.txt tb/models/* tests/cases/*)) signoff/$(TILE).toml signoff/$(TILE).limits.toml
+
+$(eval $(call tile_stamp,signoff,$(TILE_SIGNOFF_INPUTS),$(TILE_SIGNOFF_ARGS)))
+
+$(TILE_VERDICT): $(TILE_STAMPS)/signoff.sum
 	signoff run signoff/$(TILE).toml --out $(TILE_SIGNOFF) -j $(THREADS) $(TILE_SIGNOFF_ARGS) > $(TILE_BUILD)/signoff.log 2>&1 \
 		|| { tail -30 $(TILE_BUILD)/signoff.log; false; }
 	tail -1 $(TILE_BUILD)/signoff.log > $@
