@@ -61,7 +61,8 @@ proc recover_master_table {} {
 
 proc recover_target {master kind} {
     global recover_sizes
-    if {![regexp {^(.*?)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> base drive suffix vt]} {
+    # Drives below 1 (xp33, xp5, xp67) change threshold only
+    if {![regexp {^(.*?)x(p?\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> base drive suffix vt]} {
         return ""
     }
     if {$kind eq "vt"} {
@@ -80,7 +81,7 @@ proc recover_target {master kind} {
         }
         return $name
     }
-    if {[regexp {^(SDF|DFF)} $master]} {
+    if {[regexp {^(SDF|DFF)} $master] || [string match p* $drive]} {
         return ""
     }
     # A lower drive is not always a narrower cell (XOR2x1 is wider than

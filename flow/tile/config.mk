@@ -19,15 +19,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-# The core is sized from the synthesized cell area for 58% at the end. The
-# routed tile of run 004 grew from the synthesized 2799 um2 to 3394 um2
-# (scan swap, port buffers, hold repair, the tree and taps), which is 21%:
-#   final cell area at 58%, 3394 / 0.58                  5852 um2 of core
-#   synthesized share of that core, 2799 / 5852           47.8%
-# At 48% the core is 76.3 um by 76.1 um and the routed tile fills 58.0%.
-export CORE_UTILIZATION = 48
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 1.08
+# The outline is fixed: 78.515 um square, the core 76.302 um by 76.14 um
+# inside a margin of 1.08 um (1,413 sites by 282 rows). It was first sized
+# from the synthesized cell area for 58% at the end: the routed tile of run
+# 004 grew from the synthesized 2799 um2 to 3394 um2 (scan swap, port
+# buffers, hold repair, the tree and taps), and a core at 48% of the
+# synthesized area then held 58.0%. Since synthesis maps to less area now,
+# the outline is given as it stands and no longer follows the netlist.
+export DIE_AREA = 0 0 78.515 78.515
+export CORE_AREA = 1.08 1.08 77.382 77.22
 
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl

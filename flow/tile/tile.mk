@@ -9,10 +9,16 @@ TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_NETLIST := $(TILE_BUILD)/synth/$(TILE).v
 TILE_TIMES := $(TILE_BUILD)/times.txt
 
-# Cells that neither synthesis nor repair may use: the platform's list, flops
-# without a scan twin (DFFHQx4, the falling-edge and reset flops, latches),
-# and SLVT flops and clock gates.
-TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRH* DHL* DLL* \
+# Cells that neither synthesis nor repair may use: the delay cells HB1xp67 to
+# HB4xp67, flops without a scan twin (DFFHQx4, the falling-edge and reset
+# flops, latches), and SLVT flops and clock gates. The platform's list also
+# bars every drive under 1 (*xp*, *x1p*) to ease congestion; the tile takes
+# them, since its logic has the slack and they are a third to a half smaller
+# than their drive-1 twins (run 026: synthesis maps 8.5% less area, and the
+# routed tile ends its routing with no violation). The delay cells stay
+# barred: the top's run 010 saw the kit's deck flag shapes in and beside them.
+# Synthesis runs at high effort, which keeps the better of two builds.
+TILE_DONT_USE := HB*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRH* DHL* DLL* \
 	DFFHQN*_ASAP7_75t_SL
 TILE_SYNTH_DONT_USE := $(filter-out ICG*,$(TILE_DONT_USE)) ICG*_ASAP7_75t_SL
 
@@ -45,8 +51,10 @@ tile_timed = start=$$(date +%s); $(2); status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TILE_TIMES); exit $$status
 
 # SYNTHESIS
-$(eval $(call tile_stamp,synth,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/flow.mk,$(TILE_SYNTH_DONT_USE)))
+TILE_SYNTH_EFFORT := high
+$(eval $(call tile_stamp,synth,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/flow.mk,$(TILE_SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT)))
 
+$(TILE_NETLIST): private SYNTH_EFFORT = $(TILE_SYNTH_EFFORT)
 $(TILE_NETLIST): $(TILE_STAMPS)/synth.sum
 	@$(call tile_timed,synth,$(call synthesize,$(TILE),$(TILE_RTL),$(TILE_SDC),$(TILE_BUILD)/synth,$(TILE_SYNTH_DONT_USE),))
 
