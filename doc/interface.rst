@@ -337,7 +337,8 @@ Beats for other nodes pass unchanged. During the ring reset
      - REVISION
      - read
      - none
-     - 15:8 major release, 7:0 minor release, 0x0102 in release 1.2
+     - the function's revision, 15:8 major and 7:0 minor: 0x0102 in
+       releases 1.2, 1.3 and 1.4
    * - 6 to 15
      -
      - read
@@ -345,9 +346,17 @@ Beats for other nodes pass unchanged. During the ring reset
      - writes are ignored, reads return 0
 
 Writes to STATUS, APPLIED and REVISION are ignored. STATUS bit 2 is set by a
-refused commit and cleared by the next accepted one. REVISION is a constant of
-the metal revision, so it reads the same value in the first cycle the node acts
-after a ring reset. Release 1.1 reads 0 at address 5.
+refused commit and cleared by the next accepted one.
+
+REVISION names the revision of the unit's function, so that chip software
+can tell which function it runs: 0x0102 is the function of release 1.2 (a
+credit returned at a count of eight is dropped, and address 5 reads
+REVISION). It changes only with the function. Releases 1.3 and 1.4 are new
+layouts of that same function (1.3 of both levels, 1.4 of the tile), so they
+read 0x0102 too; every base-layer build of one function reads the same value, and a release that
+changes the function changes REVISION with it. REVISION is a constant in the
+logic, so it reads the same value in the first cycle the node acts after a
+ring reset. Release 1.1 reads 0 at address 5.
 
 Where requests meet
 -------------------
