@@ -4,8 +4,9 @@ Mugwort-MXU design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later from a reading of the plan and the
 requirements. Findings R14 to R18 were found after release 1.1, from the case
-of a receiver reset alone while the core runs on, and R19 to R21 while the
-power recovery of release 1.3 was planned. Each finding below was shown
+of a receiver reset alone while the core runs on, R19 to R21 while the
+power recovery of release 1.3 was planned, and R22 to R25 while the area
+recovery of release 1.4 was planned. Each finding below was shown
 by a concrete case. The table gives the case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs. The run ``test=credit_cap,consumer_reset,revision`` runs its
@@ -245,3 +246,58 @@ alone with ``+test=NAME``.
        2% (top) and 3% together.
      - Sign-off electrical and IR checks and the IR split of the release
        run (run 025).
+   * - R22
+     - The tile's scan chains are taken again by clock gate and leaf after
+       the tree, and hold repair then pads far fewer shift paths. A chain
+       stitched wrongly (a flop left out, two SI pins on one net, the end
+       moved off its port) would break shift, and a shift path whose
+       launch and capture leaves part more than its clock to output would
+       miss hold at FF in shift mode, which only sign-off's shift mode and
+       the flat run see.
+     - serious
+     - The stage walks each chain from its ``scan_in`` port to its
+       ``scan_out`` buffer, stops the flow if a chain does not reach its
+       buffer or loses a flop in the new order, and keeps each chain's
+       flops and ends. Hold repair still pads every
+       path under the margin, in both modes at FF. Hold at FF must stay at
+       +5 ps or more in shift mode at each level and flat.
+     - Scan shift on all 21 chains, sign-off slack in shift mode and flat
+       timing of the release run (run 029); the trial in run 027.
+   * - R23
+     - With less padding and a smaller tile, the input ports' hold can
+       change: the port budgets count from the mean clock arrival, which
+       moves with the tree, and the T0 registers' padding is what holds
+       ``a_in``, ``b_in`` and ``ctl_in`` against the top's early arrivals.
+     - serious
+     - The ports keep the same hold margin of 10 ps in the flow and the
+       routed hold repair with extracted wires; no padding at a port is
+       cut by hand. The top's sign-off and flat timing read the new tile.
+     - Tile sign-off slack, the top's sign-off on the new tile's views and
+       flat timing of the release run (run 029).
+   * - R24
+     - The kit's small drives (xp33 to xp67) now map logic with slack. A
+       weak cell on a long or branching net can break a slew or
+       capacitance limit, and the platform bars them to ease congestion,
+       so routing could crowd or leave violations, and their pins could
+       break the kit's rules where the router reaches them.
+     - moderate
+     - Design repair sizes or buffers any cell over a limit, as for every
+       other cell; the tile's routing must end with no violation, and the
+       delay cells HB1xp67 to HB4xp67 stay barred. Sign-off's electrical,
+       routing and DRC checks judge the result; DRC ran on further windows
+       with other seeds.
+     - Sign-off electrical, routing and DRC checks and the router counts
+       of the release run (run 029); DRC on more windows in run 028.
+   * - R25
+     - The top is kept from release 1.3 and timed on the new tile's
+       views. The tile's clock insertion, port arrivals and feedthrough
+       delays change with its new layout, so the top's hold at the tile
+       boundary (+8.1 ps in release 1.3, the drain capture registers) and
+       the feedthrough budget can move without any change at the top.
+     - serious
+     - The tile's outline, pins and LEF must stay release 1.3's byte for
+       byte, and the top's sign-off, flat timing, the stall and broadcast
+       report and the flat clock report all run on the new tile. If the
+       top missed a floor on the new views, it would be laid out again.
+     - Top sign-off with ``[frozen]``, flat timing, stall report and flat
+       clock report of the release run (run 029); the candidate in run 028.
