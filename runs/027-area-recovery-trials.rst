@@ -3,9 +3,10 @@
 
 Trials of the levers of run 026, each in a worktree of its own with the
 tile's build folder copied from release 1.3's, so that only the stages
-whose inputs changed ran again. The tile trials ran the flow on 4 threads,
-so their layouts are not the release's (the flow repeats exactly only at
-one thread count); the release candidate is run 028. Areas are placed cells
+whose inputs changed ran again. The tile trials ran the flow on 4 threads;
+the flow gives the same layouts at four, six and eight threads, and trial
+B's DEF (``6e77eb64...``) is the one that the release candidate built on 8
+threads from the committed flow (run 028). Areas are placed cells
 with spares, taps, fill and decap left out (``make tile-area``);
 utilization is sign-off's (cells and taps over the core, 28.9 um2 of taps).
 
@@ -112,8 +113,8 @@ BUFx6f SLVT) and output buffer (``output386``, BUFx3 SLVT). Its cells are
 the same; the input buffer's net, which also feeds a hold buffer towards
 the T0 register, carries 18.9 fF against 15.9 fF and the output buffer
 takes 5 ps longer. The flow's own timing gave this path +12 ps in both
-builds, so it does not see the difference; the margin above the floor of
-+5.0 ps is what the release build must show.
+builds, so it does not see the difference. The margin above the floor of
++5.0 ps is 1.8 ps.
 
 Kept top
 --------
