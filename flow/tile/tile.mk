@@ -127,7 +127,11 @@ $(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_RESULTS)/5_route.odb ;
 # FINISH
 $(eval $(call tile_stamp,final,$(TILE_RESULTS)/5_4_eco.odb $(TILE_CONFIG),$(TILE_DONT_USE)))
 
+# The finishing steps read the flow's routed database, which a rerun of the
+# routing stage overwrites even when its result, and so the hold repair, stay
+# as they were: it is taken from the hold repair's database each time.
 $(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/final.sum
+	cp $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/5_route.odb
 	@$(call tile_timed,final,$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),$(TILE_DONT_USE),do-finish do-gds,$(TILE_BUILD)/final.log))
 
 $(TILE_BUILD)/$(TILE)_final.def $(TILE_BUILD)/$(TILE).gds: $(TILE_RESULTS)/6_final.odb flow/tile/report_stage.tcl

@@ -183,7 +183,11 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sum
 $(TOP_RESULTS)/6_final.odb: private THREADS = $(TOP_THREADS)
 $(eval $(call top_stamp,final,$(TOP_RESULTS)/5_4_eco.odb $(TOP_TILE_GDS) $(TOP_CONFIG) flow/top/layer_rc.tcl,$(TOP_DONT_USE)))
 
+# The finishing steps read the flow's routed database, which a rerun of the
+# routing stage overwrites even when its result, and so the hold repair, stay
+# as they were: it is taken from the hold repair's database each time.
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sum
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-finish do-gds,$(TOP_BUILD)/final.log)
 
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb ;
