@@ -14,7 +14,7 @@ import sys
 
 CLASSES = ["internal", "switching", "leakage", "clock", "sequential", "combinational", "macro"]
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
-CELL_NAME = re.compile(r"^(.*?)x(\d+p?\d*)(f?)_ASAP7_75t_(SL|L|R)$")
+CELL_NAME = re.compile(r"^(.*?)x(p?\d+p?\d*)(f?)_ASAP7_75t_(SL|L|R)$")
 
 TILE_REGISTERS = [
     (r"\.g_entry\[\d+\]\.(accumulator|shadow)", "lane accumulators and shadows"),
