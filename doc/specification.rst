@@ -391,6 +391,10 @@ is 1. Scan is full scan, with synchronous resets, because ASAP7 scan flops
 have no asynchronous reset. Each tile has four chains; the top stitches them
 through the four tiles of each tile column, which gives 16 chains, and adds
 four chains of its own core registers and one of ring registers, 21 in all.
+Both levels stitch their chains by place before the tree and take them again
+after it, so that the flops of one leaf buffer follow each other (in the
+tile, from release 1.4, also those of one clock gate) and their shift paths
+need little hold padding.
 Clock gates are ICG cells behind a wrapper, with the test enable on
 ``scan_en``. Synchronizers are behind a wrapper too, and no chain ends on a
 synchronizer's first stage.
@@ -411,9 +415,14 @@ The routed tile holds 3,340 um2 of cells (21,033 cells with its taps and
 hold buffers), so 58% final utilization needs 5,760 um2 of core. The tile's
 outline is therefore a die of 78.515 um by 78.515 um with a core of
 76.30 um by 76.14 um, which the routed tile fills to 58.0%. The outline
-is fixed. In release 1.3 the routed tile fills it to 60.1%, because the
-hold repair on the routed tile, the spare clock gates and a tree of smaller
-buffers add cells.
+is fixed, and from release 1.4 the flow gives it as it stands rather than
+from the synthesized area. In release 1.3 the routed tile filled it to
+60.1%, because the hold repair on the routed tile, the spare clock gates
+and a tree of smaller buffers added cells. Release 1.4 takes the tile to
+54.5% (3,135.9 um2 of cells): its scan chains follow the clock tree's
+branches, so few shift paths need hold padding, and synthesis maps the
+lanes' logic with the kit's drives under 1 where they have the slack
+(run records 026 and 027).
 
 Top. Sixteen tiles in the same orientation, with channels of at most 10 um.
 Strips around the array hold the top's own cells: west (A ingress, launch
@@ -533,7 +542,7 @@ None lies in a channel between tile rows or in a launch region.
 Count. The tile carries 336 spare cells, 1.5% of its cells without taps,
 and the top 420, 1.5% of its own. The figures of the release stand in the
 README. They add 0.8 points to the tile's utilization (59.3% without them,
-60.1% with them, routed, in release 1.3).
+60.1% with them, routed, in release 1.3; 53.7% and 54.5% in release 1.4).
 
 How they are held. Gate inputs, register D pins and the clock gate's enable
 are on their group's tie-low nets, and gate outputs are unconnected. Every
@@ -669,7 +678,9 @@ The sign-off ceilings are twice these.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``6fbcd0a``, when the whole flow and sign-off
-runs of both levels called for no RTL change and coverage reached 100% of
-lines and branches. Since then an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was first frozen at commit ``6fbcd0a``, when the whole flow and
+sign-off runs of both levels called for no RTL change and coverage reached
+100% of lines and branches. Since then an RTL change needs a reason from a
+report, a review or a failing test. Release 1.2 changed it once, at
+``fccecca`` (findings R14 to R18), and releases 1.2 to 1.4 are built from
+that commit's RTL.
