@@ -23,12 +23,12 @@ proc check {name ok detail} {
 }
 
 # UTILIZATION
-# The core is sized for 58% at the end. Placement already holds the port
-# buffers and the repaired logic, and the tree and hold repair then add
-# about what setup repair takes away (run 004: +0.6% of cell area, run 008:
-# -0.1%), so a placed tile lies within a point of the final figure.
+# The outline is fixed, and the routed tile may fill at most 58% of its
+# core. Placement already holds the port buffers and the repaired logic,
+# and the tree and hold repair then add about what setup repair takes away
+# (run 004: +0.6% of cell area, run 008: -0.1%; release 1.4: 55.2% placed,
+# 54.5% routed), so a placed tile must stay under 58% as well.
 set final_target 58.0
-set tolerance 1.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -38,8 +38,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * [$core dy] / $micron / $micron}]
 set utilization [expr {100 * $cell_area / $core_area}]
-check utilization [expr {abs($utilization - $final_target) <= $tolerance}] \
-    [format "%.1f%% of the core, for %.0f%% at the end" $utilization $final_target]
+check utilization [expr {$utilization <= $final_target}] \
+    [format "%.1f%% of the core, at most %.0f%%" $utilization $final_target]
 
 # OUTLINE
 set aspect [expr {double([$die dy]) / [$die dx]}]
