@@ -18,10 +18,12 @@ TOP_LAYOUT_NETLIST ?= $(TOP_NETLIST)
 TOP_THREADS ?= 6
 
 # The tile's views that the top is laid out on. Release 1.4 keeps release
-# 1.3's routed top, so the layout reads release 1.3's tile abstract
-# (flow/top/release_1_3/), which rebuilds that top byte for byte; sign-off
-# times the top with the current tile's views and merges its GDS. A new
-# base-layer build of the top sets TOP_TILE_VIEWS=build/mxu_tile/views_final.
+# 1.3's routed top, so the layout stages up to the routed hold repair read
+# release 1.3's tile abstract (flow/top/release_1_3/), which rebuilds that
+# top byte for byte. A second hold repair on the current tile's views, the
+# finishing stage and sign-off then take the current tile (section "Hold
+# repair on the current tile"). A new base-layer build of the top sets
+# TOP_TILE_VIEWS=build/mxu_tile/views_final.
 TOP_KEPT := $(TOP_BUILD)/release_1_3
 TOP_TILE_VIEWS ?= $(TOP_KEPT)
 TOP_TILE_LEF := $(TOP_TILE_VIEWS)/mxu_tile.lef
@@ -83,7 +85,7 @@ top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/$(TOP)_floorplan.def
 top-place: $(TOP_BUILD)/$(TOP)_placed.def
 top-cts: $(TOP_BUILD)/$(TOP)_cts.txt
-top-route: $(TOP_RESULTS)/5_4_eco.odb
+top-route: $(TOP_RESULTS)/5_5_tile_eco.odb
 top-base: $(TOP_BASE)/$(TOP)_final.def
 top-patch: $(TOP_PATCH_RESULTS)/5_route.odb
 top-final: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds
@@ -178,16 +180,41 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sum
 		TOP_ECO_ROUND=tools/eco_hold.tcl TOP_ECO_DB=$@)
 	cp $@ $(TOP_RESULTS)/5_route.odb
 
+# HOLD REPAIR ON THE CURRENT TILE
+# The layout above reads release 1.3's tile views, so that it rebuilds
+# release 1.3's routed top. The current tile's views change the tiles' pin
+# arcs: timed with them, release 1.3's top kept +3.0 ps of hold at FF from a
+# tile's drain output into a capture register (run 028). This ECO stage runs
+# the same routed hold repair once more on that routed top, with the current
+# tile's views: it adds hold buffers where an end is under the margin and
+# leaves every other cell where it is.
+TOP_TILE_CURRENT := build/mxu_tile/views_final
+TOP_ECO_TILE_VARS = TOP_SLOW_LIBS='$(strip $(call asap7_libs,SS,LVT RVT SLVT) $(TOP_TILE_CURRENT)/mxu_tile_ss.lib)' \
+	TOP_FAST_LIBS='$(strip $(call asap7_libs,FF,LVT RVT SLVT) $(TOP_TILE_CURRENT)/mxu_tile_ff.lib)' \
+	TOP_SET_RC=$(ASAP7_DIR)/setRC.tcl
+
+$(TOP_RESULTS)/5_5_tile_eco.odb: private THREADS = $(TOP_THREADS)
+$(eval $(call top_stamp,tile_eco,$(TOP_RESULTS)/5_4_eco.odb $(TOP_TILE_CURRENT)/mxu_tile_ss.lib $(TOP_TILE_CURRENT)/mxu_tile_ff.lib \
+	$(TOP_CONFIG) $(TOP_SDC) flow/top/eco.tcl tools/eco_hold.tcl,$(TOP_DONT_USE)))
+
+$(TOP_RESULTS)/5_5_tile_eco.odb: $(TOP_STAMPS)/tile_eco.sum
+	@$(call pnr_script,flow/top/eco.tcl,$(TOP_BUILD)/tile_eco.log,\
+		$(TOP_ECO_TILE_VARS) TOP_DB=$(TOP_RESULTS)/5_4_eco.odb TOP_STAGE_SDC=$(TOP_SDC) TOP_DONT_USE='$(TOP_DONT_USE)' \
+		TOP_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules ECO_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
+		TOP_ECO_ROUND=tools/eco_hold.tcl TOP_ECO_DB=$@)
+
 # FINISH
 # Final report and DEF, then the GDS with the tiles' GDS merged in.
 $(TOP_RESULTS)/6_final.odb: private THREADS = $(TOP_THREADS)
-$(eval $(call top_stamp,final,$(TOP_RESULTS)/5_4_eco.odb $(TOP_TILE_GDS) $(TOP_CONFIG) flow/top/layer_rc.tcl,$(TOP_DONT_USE)))
+$(eval $(call top_stamp,final,$(TOP_RESULTS)/5_5_tile_eco.odb $(TOP_TILE_GDS) $(TOP_CONFIG) flow/top/layer_rc.tcl,$(TOP_DONT_USE)))
 
 # The finishing steps read the flow's routed database, which a rerun of the
 # routing stage overwrites even when its result, and so the hold repair, stay
-# as they were: it is taken from the hold repair's database each time.
+# as they were: it is taken from the last hold repair's database each time.
+# Its timing report reads the current tile's views.
+$(TOP_RESULTS)/6_final.odb: private TOP_TILE_VIEWS = $(TOP_TILE_CURRENT)
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sum
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_5_tile_eco.odb $(TOP_RESULTS)/5_route.odb
 	@$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_DONT_USE),do-finish do-gds,$(TOP_BUILD)/final.log)
 
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb ;
