@@ -90,6 +90,7 @@ route-counts:
 	@mkdir -p build/checks
 	$(PYTHON) tools/route_counts.py --stage mxu_tile-route build/mxu_tile/route.log \
 		--stage mxu_top-route build/mxu_top/route.log --stage mxu_top-hold-repair build/mxu_top/eco.log \
+		--stage mxu_top-tile-hold-repair build/mxu_top/tile_eco.log \
 		$(if $(TOP_PATCH),--stage mxu_top-patch build/mxu_top/patch.log) \
 		--out build/checks/route_counts.txt
 
