@@ -165,8 +165,9 @@ reset.
 The count never rises above eight. A credit that returns while the unit holds
 eight is dropped, also in a cycle in which a beat is sent, because the receiver
 owes no credit then. A receiver that returns a credit only for a beat it has
-freed never has more than eight beats outstanding. A receiver reset alone announces its eight entries again while the
-unit still counts credits for some of them. What then holds is given in
+freed never has more than eight beats outstanding. A receiver reset alone
+announces its eight entries again while the unit still counts credits for
+some of them. What then holds is given in
 *Mugwort-MXU specification*, section "Resets".
 
 Tile ports
@@ -352,11 +353,12 @@ REVISION names the revision of the unit's function, so that chip software
 can tell which function it runs: 0x0102 is the function of release 1.2 (a
 credit returned at a count of eight is dropped, and address 5 reads
 REVISION). It changes only with the function. Releases 1.3 and 1.4 are new
-layouts of that same function (1.3 of both levels, 1.4 of the tile), so they
-read 0x0102 too; every base-layer build of one function reads the same value, and a release that
-changes the function changes REVISION with it. REVISION is a constant in the
-logic, so it reads the same value in the first cycle the node acts after a
-ring reset. Release 1.1 reads 0 at address 5.
+layouts of that same function (1.3 of both levels, 1.4 of the tile), so
+they read 0x0102 too; every base-layer build of one function reads the
+same value, and a release that changes the function changes REVISION with
+it. REVISION is a constant in the logic, so it reads the same value in the
+first cycle the node acts after a ring reset. Release 1.1 reads 0 at
+address 5.
 
 Where requests meet
 -------------------
