@@ -297,7 +297,11 @@ alone with ``+test=NAME``.
      - serious
      - The tile's outline, pins and LEF must stay release 1.3's byte for
        byte, and the top's sign-off, flat timing, the stall and broadcast
-       report and the flat clock report all run on the new tile. If the
-       top missed a floor on the new views, it would be laid out again.
+       report and the flat clock report all run on the new tile. The kept
+       top did miss the hold floor on the new views (+3.0 ps at a drain
+       capture register), so its routed hold repair runs once more with
+       them, as a stage of the flow on release 1.3's routed top; a layout
+       of the top from the same scripts on the new views failed slew and
+       port hold and was dropped (run 028).
      - Top sign-off with ``[frozen]``, flat timing, stall report and flat
        clock report of the release run (run 029); the candidate in run 028.

@@ -448,6 +448,44 @@ The spare registers count in the chain lengths below and in the clock
 figures, and sign-off times their shift paths like those of any other
 chain stage, through the case analysis above.
 
+Release 1.4, a smaller tile in the same outline
+-----------------------------------------------
+
+Release 1.4 lays the tile out again for area from the RTL of release 1.2
+and keeps release 1.3's top. The function, the ports, the pin places, the
+outlines, the registers and the ring map are release 1.2's, REVISION still
+reads 0x0102, and the testbench and its cases are unchanged. What changed
+for chip integration:
+
+- The tile. Its cells take 3,135.9 um2 against 3,461.3 um2 in the same
+  outline, with the kit's small drives (xp33 to xp67) among them, its
+  scan chains are stitched in a new order, and it draws 12.22 mW on the
+  workload against 13.48 mW. Its GDS, netlist, parasitics, timing models,
+  constraints as written for the hand-off, scan chain list and spare list
+  are new. Its abstract is release 1.3's byte for byte: the outline, the
+  pins and their shapes, and the obstructions are the same.
+- The top. Its layout is release 1.3's with one more routed hold repair on
+  the new tile's timing models: 225 buffers added (197 of them for slews into
+  the tiles' pins and on long wires, 28 for hold), 118 cells resized and
+  152 moved by a few sites, and 739 nets routed again on M1 to M7. No port,
+  pin, clock tree cell or power stripe moved; sign-off's ``frozen`` check
+  compares the top with release 1.3's routed top (*Mugwort-MXU
+  specification*, section "Sizes and floorplan"). Its abstract is release
+  1.3's; its GDS (with the new tiles), netlist and parasitics are new.
+- Timing at the tile's pins. A tile's drain outputs switch up to about
+  5 ps earlier at FF, and the setup requirement at some T0 inputs, such as
+  ``b_in[72]``, is higher; the top's own timing on the new views reads
+  +6.0 ps of setup at SS and +7.2 ps of hold at FF.
+- Scan chains. The tile's chains hold the same flops and ends in a new
+  order, so the unit's chain lists are new; their lengths are the same.
+
+What chip integration runs again: the GDS merge of the new top with the
+new tiles, LVS and DRC of the merged layout, chip-level timing with the new
+netlists, parasitics and timing models of both levels, the chip's power and
+IR analysis with the new figures, and any scan pattern generation on the
+new chain order. The floorplan, the pin places and the power connections
+of the unit stay as in release 1.3.
+
 Release 1.3, a new base-layer build
 -----------------------------------
 

@@ -438,6 +438,17 @@ carry power, fed as bump points on M9 at a regular pitch. With the tile of
 78.515 um, channels of 6.5 um and strips of 10 um (west), 9 um (north), 16 um
 (east) and 6 um (south), the top's outline is 361.72 um by 350.72 um.
 
+Release 1.4 changes the tile alone, in its outline and with release 1.3's
+abstract, so it keeps release 1.3's routed top: the top's layout stages read
+release 1.3's tile views and rebuild its routed top byte for byte, and a
+second routed hold repair then runs on it with the current tile's views,
+which add buffers where an end falls under the margin. Sign-off's
+``[frozen]`` section compares the result with release 1.3's routed top and
+keeps its logic up to sizes and buffers, its clock tree, ports, pins and
+outline, and the power layers. A later tile whose abstract changes, or a
+hold repair that cannot close, needs the top laid out again from its
+scripts on the new views.
+
 Clock. A trunk from the southeast clock pin along the south strip and up the
 central channel to the centre of the sixteen tile clock pins, on M6 and M7 at
 double width and spacing, then an H-tree to the tile clock pins, and branches

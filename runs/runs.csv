@@ -65,3 +65,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 024,2026-12-21,a6e859b,top,signoff,39.2,0.0,8.1,0,,27373,4038.4,,"release 1.3 candidate, all checks but drc with --record: 230.26 mW; against release 1.2's row power, setup, cell area, wire length and exceptions moved"
 025,2026-12-21,760b55d,tile,signoff,10.0,0.0,9.5,0,0,22401,3461.3,60.1,"release 1.3 run from a clean checkout without --record: SIGNOFF PASS, record 24 of 24 against run 024's row; 13.48 mW"
 025,2026-12-21,760b55d,top,signoff,39.2,0.0,8.1,0,0,27373,4038.4,,"release 1.3 run from a clean checkout without --record: SIGNOFF PASS, record 25 of 25; 230.26 mW for the unit; 5837 s for make signoff; hand-off passed, every view changed against release 1.2"
+026,2026-12-21,8aa9465,tile,area,,,,,,22401,3461.3,60.1,"area breakdown of release 1.3's tile (run 024's layout, equal to run 025's) before any change: synthesis 87.8%, hold padding 151.1 um2 of which 86.2 um2 on scan shift paths"
+027,2026-12-21,e1e584b,tile,final,12.0,0.0,,,,,3378.4,58.6,"trial A: scan chains taken again by clock gate and leaf after the tree; shift-path padding 86.2 to 6.0 um2; flow's final report"
+027,2026-12-21,cc4d63b,tile,signoff,6.8,0.0,10.7,0,0,22127,3135.9,54.5,"trial B: A with synthesis on the small drives at high effort and the outline given; whole run without --record: every check but record passed, DRC included"
+027,2026-12-21,0a6f3f3,top,final,40.5,0.0,10.8,0,,27373,4038.4,,"top laid out on release 1.3's tile views from a clean folder: routed DEF equal to release 1.3's (f224d21b); flow's final report"
+028,2026-12-21,6d8f3f9,tile,signoff,6.8,0.0,10.7,0,0,22127,3135.9,54.5,"release 1.4 candidate: whole run with --record after the run without it moved cell area, power (12.222 mW) and synthesized cells"
+028,2026-12-21,b3dd649,tile,signoff,6.8,0.0,10.7,0,0,22127,3135.9,54.5,"built again from an empty folder: DEF 6e77eb64 as before; SIGNOFF PASS, record 24 of 24"
+028,2026-12-21,b3dd649,top,signoff,6.0,0.0,3.0,0,,27373,4038.4,,"release 1.3's top kept whole, timed on the new tile's views, all checks but drc: hold at FF +3.0 ps under the floor; frozen refuses a start equal to the final layout"
+028,2026-12-21,b3dd649+,top,signoff,40.1,0.0,-11.8,0,,27776,4089.6,,"top laid out again on the new tile's views, all checks but drc: electrical (188 pins over the slew limit) and hold at FF failed; dropped"
+028,2026-12-21,f417bbc,top,signoff,6.0,0.0,7.2,0,,27598,4065.1,,"kept top with a second routed hold repair on the new tile's views, all checks but drc with --record (29 passed): 210.13 mW; power and setup moved, record renewed"
