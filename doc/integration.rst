@@ -25,7 +25,7 @@ targets in turn:
   the figures with the top's sign-off run, writes the manifest and checks
   it.
 
-.. list-table:: Hand-off of release 1.2 (commit ``40a5995``, run 021)
+.. list-table:: Hand-off of release 1.4 (commit ``cbd74f5``, run 029)
    :header-rows: 1
 
    * - view
@@ -35,46 +35,46 @@ targets in turn:
    * - layout
      - ``mxu_top.gds`` (tiles merged), ``mxu_tile.gds``
      -
-     - the flow, signed off in run 021
+     - the flow, signed off in run 029
    * - abstract
      - ``mxu_top.lef``, ``mxu_tile.lef``
      -
-     - ``make handoff`` and ``tile-handoff`` from the routed layouts of run 021
+     - ``make handoff`` and ``tile-handoff`` from the routed layouts of run 029
    * - timing model of the tile
      - ``mxu_tile_ss.lib``, ``mxu_tile_tt.lib``, ``mxu_tile_ff.lib``
      - SS, TT, FF
-     - ``tile-handoff`` from the tile's sign-off parasitics of run 021
+     - ``tile-handoff`` from the tile's sign-off parasitics of run 029
    * - routed netlists with scan
      - ``mxu_top.v``, ``mxu_tile.v``
      -
-     - the sign-off runs of run 021
+     - the sign-off runs of run 029
    * - parasitics
      - ``mxu_top_CORNER.spef``, ``mxu_tile_CORNER.spef`` (``ss``, ``tt``,
        ``ff``)
      - SS, TT, FF
-     - the sign-off runs of run 021
+     - the sign-off runs of run 029
    * - constraints
      - ``mxu_top_MODE_CORNER.sdc``, ``mxu_tile_MODE_CORNER.sdc`` (``func``
        or ``shift``, then ``ss``, ``tt`` or ``ff``)
      - func and shift at SS, TT, FF
-     - ``make handoff`` at ``40a5995``
+     - ``make handoff`` at ``cbd74f5``
    * - scan chains
      - ``mxu_top_scan_chains.txt``, ``mxu_tile_scan_chains.txt``
      -
-     - ``make handoff`` at ``40a5995``
+     - ``make handoff`` at ``cbd74f5``
    * - spare cells
      - ``mxu_top_spares.txt``, ``mxu_tile_spares.txt``
      -
-     - ``make handoff`` at ``40a5995``, from the routed DEF that each
+     - ``make handoff`` at ``cbd74f5``, from the routed DEF that each
        level's sign-off run read
    * - timing check
      - ``handoff_timing.txt``
      - func and shift at SS and FF
-     - ``make handoff`` at ``40a5995``
+     - ``make handoff`` at ``cbd74f5``
    * - manifest
      - ``manifest.txt``, with the size and sha256 of each file
      -
-     - ``make handoff`` at ``40a5995``
+     - ``make handoff`` at ``cbd74f5``
 
 The netlists and parasitics are those that the sign-off run of each level
 extracted from its layout. The tile's timing models were written from the
@@ -93,22 +93,20 @@ top's run merged or read another tile view than the one handed off, or when
 the constraints differ from those that the sign-off runs read, or a spare
 list comes from another DEF than its level's sign-off run read.
 
-The release 1.2 hand-off was made by ``make handoff`` after run 021, the
-``make signoff`` of commit ``40a5995`` from a clean checkout, in which both
+The release 1.4 hand-off was made by ``make handoff`` after run 029, the
+``make signoff`` of commit ``cbd74f5`` from a clean checkout, in which both
 levels passed sign-off. ``handoff-check`` passed. The manifest marks each
-file as changed or the same against the content of release 1.1's
-hand-off (``runs/019-handoff-content.txt``), with the dates that GDS and SPEF
-writers stamp in left out. Every tile view is the same except the spare
-list, whose header now names the used spares. The top's layout, abstract,
-netlist, parasitics, constraints and spare list changed, and its scan chain
-list is the same. The manifest was written by ``make handoff-check`` run
-again with the manifest script of ``b688a86``, and the copy in
-``runs/021-handoff-manifest.txt`` names that change. The figures below
-come from run 021 unless they name another run. Release 1.1 (commit
-``7b4453e``, run 019) is the previous hand-off, release 1.0 (commit
-``63f9ed1``, run 017) the one before.
+file as changed or the same against the content of release 1.3's hand-off
+(``runs/025-handoff-content.txt``), with the dates that GDS and SPEF
+writers stamp in left out. The tile's abstract is the same; every other
+view of both levels changed (``runs/029-handoff-manifest.txt``). The top's
+abstract changed with its wires, although its outline, pins and pin order
+did not (section "Release 1.4, a smaller tile in the same outline"). The
+figures below come from run 029 unless they name another run. Release 1.3
+(commit ``760b55d``, run 025) is the previous hand-off, release 1.2
+(commit ``40a5995``, run 021) the one before.
 
-.. list-table:: Plain timing session on the hand-off files against the top's sign-off, run 021
+.. list-table:: Plain timing session on the hand-off files against the top's sign-off, run 029
    :header-rows: 1
 
    * - mode, corner
@@ -117,28 +115,31 @@ come from run 021 unless they name another run. Release 1.1 (commit
      - sign-off
    * - func, SS
      - setup
-     - +79.0 ps
-     - +79.0 ps
+     - +6.0 ps
+     - +6.0 ps
    * - func, FF
      - hold
-     - +5.6 ps
-     - +5.6 ps
+     - +7.3 ps
+     - +7.2 ps
    * - shift, SS
      - setup
-     - +278.4 ps
-     - +278.3 ps
+     - +151.3 ps
+     - +151.2 ps
    * - shift, FF
      - hold
-     - +5.6 ps
-     - +5.6 ps
+     - +7.3 ps
+     - +7.2 ps
 
 The session reads the kit's stock clock gate models, which sign-off reads
 with one timing condition removed, and can take another reference register
 at the same mean, so a figure can differ by a few tenths of a ps. With the
 tile's netlist and parasitics in place of its timing model, the session
-gives +18.7 ps of setup at SS, inside a tile, and +5.6 ps of hold at FF,
-on a tile's drain output into the top's capture register, the same path as
-with the timing model.
+gives +21.3 ps of setup at SS, inside a tile, and +7.2 ps of hold at FF,
+from a tile's drain register into the top's capture register, the same
+path as with the timing model (``runs/029-handoff-timing.txt``). That
+file's flat clock table reads a func-mode skew of ``inf``, because at
+least one register's clock pin has no finite arrival in that session's
+func mode (not traced); section "Clock" gives the flat figures.
 
 Constraints
 -----------
@@ -160,7 +161,7 @@ with the views of its corner. Object names from synthesis carry ``$``
 substitutes nothing. The tile's files hold the tile's own budgets at its
 pins, which the top meets, and serve to time the tile alone.
 
-.. list-table:: Mean clock arrival at the top's registers, top sign-off, run 021
+.. list-table:: Mean clock arrival at the top's registers, hand-off constraints, run 029
    :header-rows: 1
 
    * - clock
@@ -168,16 +169,17 @@ pins, which the top meets, and serve to time the tile alone.
      - TT
      - FF
    * - ``clk``
-     - 447.7 ps
-     - 349.2 ps
-     - 293.2 ps
+     - 466.4 ps
+     - 363.9 ps
+     - 305.5 ps
    * - ``ring_clk``
-     - 219.8 ps
-     - 163.7 ps
-     - 131.6 ps
+     - 283.3 ps
+     - 213.0 ps
+     - 173.7 ps
 
-The input port registers are clocked about 14 ps ahead of the other
-registers at SS, and stand within 28.1 ps of the mean at every corner.
+The input port registers stand within 33.0 ps of the mean of ``clk`` at
+SS, 28.1 ps at TT and 25.6 ps at FF (sign-off's ``clocks`` check, limit
+41.65 ps).
 
 .. list-table:: Port budgets, maximum delay from that mean
    :header-rows: 1
@@ -234,29 +236,29 @@ Clock
 (x = 351.71 um), where the cluster's clock spine ends. ``ring_clk`` is on
 M5 at the south edge at x = 21.08 um.
 
-.. list-table:: Insertion delay of ``clk``, flat over every register of both levels, run 021
+.. list-table:: Insertion delay of ``clk``, flat over every register of both levels, run 029
    :header-rows: 1
 
    * - corner
      - insertion (latest arrival)
      - skew
-     - with the sign-off parasitics (hand-off session)
+     - with the sign-off parasitics (hand-off session, shift mode)
    * - SS
-     - 492.3 ps
-     - 47.9 ps
-     - 502.0 ps, 53.4 ps
+     - 509.3 ps
+     - 56.8 ps
+     - 523.8 ps, 61.4 ps
    * - FF
-     - 327.6 ps
-     - 40.0 ps
-     - 336.4 ps, 43.0 ps
+     - 334.1 ps
+     - 44.0 ps
+     - 345.4 ps, 47.0 ps
 
 The specification allows 600 ps of insertion and 100 ps of skew at SS, skew
 being the spread of the late arrivals. With the early derate on the
-earliest register and the late one on the latest, the spread reads 105.3 ps
-at SS. The tiles' clock pins see 285.5 to 302.1 ps of the insertion at SS,
-tile rows 1 and 3 about 13 ps after rows 0 and 2, and each tile adds about
-188 ps from its pin to its registers. The H-tree's buffers are fixed, and a
-metal-only change leaves the tree as it is.
+earliest register and the late one on the latest, the spread reads 113.9 ps
+at SS. The tiles' clock pins see 285.3 to 300.2 ps of the insertion at SS,
+tile rows 1 and 3 about 12 ps after rows 0 and 2, and each tile adds up to
+about 202 ps from its pin to its latest register. The H-tree's buffers are
+fixed, and a metal-only change leaves the tree as it is.
 
 Resets
 ------
@@ -317,7 +319,7 @@ Scan is full scan with synchronous resets. ``scan_en`` at 1 selects shift on
 every flop and opens every clock gate. Shift runs at 100 MHz on both clocks
 with the 4.0 ns port budgets above. In func ``scan_en`` must be held at 0.
 
-.. list-table:: Chains of the top, hand-off of run 021
+.. list-table:: Chains of the top, hand-off of run 029
    :header-rows: 1
 
    * - chains
@@ -346,7 +348,9 @@ lists, for each chain, its ports, clock, length and inversions, and then
 every cell from ``scan_in`` to ``scan_out`` with the tile instance in its
 name and whether its state is inverted from ``scan_in`` and towards
 ``scan_out``. ``mxu_tile_scan_chains.txt`` does the same for the tile's four
-chains alone.
+chains alone. From release 1.4 the tile's chains are stitched by clock gate
+and leaf buffer after its clock tree: they hold the same flops and ends as
+before, in a new order.
 
 The chains were checked by a four-state shift simulation of the routed
 netlists, core chains with ``ring_clk`` stopped and then chain 20 with
@@ -362,7 +366,7 @@ every spare cell with its group, master, place and orientation in
 ``mxu_tile_spares.txt`` and ``mxu_top_spares.txt``, made from the routed
 DEF that each level's sign-off run read.
 
-.. list-table:: Spare cells, release 1.3
+.. list-table:: Spare cells, release 1.4
    :header-rows: 1
 
    * - level
@@ -371,7 +375,7 @@ DEF that each level's sign-off run read.
      - where
    * - ``mxu_tile`` (in each of the sixteen tiles)
      - 16
-     - 336, 1.6% of the tile's cells
+     - 336, 1.5% of the tile's cells
      - a 4 by 4 grid over the core, one group every 19 um
    * - ``mxu_top``
      - 20
@@ -381,9 +385,9 @@ DEF that each level's sign-off run read.
        the result registers), four each in the north and south strips (one
        beside each tile column)
 
-In release 1.3 every spare of both levels is free. Release 1.2 used nine
-of the top's spares on release 1.1's layout (section "Release 1.2, a
-metal-only change"). The hand-off's list leaves out any used spare and names
+In releases 1.3 and 1.4 every spare of both levels is free. Release 1.2
+used nine of the top's spares on release 1.1's layout (section "Release
+1.2, a metal-only change"). The hand-off's list leaves out any used spare and names
 it in its header.
 
 Each group has two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, two INVx2, an
@@ -470,8 +474,10 @@ for chip integration:
   152 moved by a few sites, and 739 nets routed again on M1 to M7. No port,
   pin, clock tree cell or power stripe moved; sign-off's ``frozen`` check
   compares the top with release 1.3's routed top (*Mugwort-MXU
-  specification*, section "Sizes and floorplan"). Its abstract is release
-  1.3's; its GDS (with the new tiles), netlist and parasitics are new.
+  specification*, section "Sizes and floorplan"). Its abstract has release
+  1.3's outline, pins and pin order, but its obstructions follow the new
+  wires, so the file is new; its GDS (with the new tiles), netlist and
+  parasitics are new too.
 - Timing at the tile's pins. A tile's drain outputs switch up to about
   5 ps earlier at FF, and the setup requirement at some T0 inputs, such as
   ``b_in[72]``, is higher; the top's own timing on the new views reads
@@ -629,12 +635,12 @@ staggered by 21 um:
      - 64, an 8 by 8 array
      - (33.08, 33.0) um to (327.08, 327.0) um
 
-The top's sign-off run gives 230.3 mW on the workload bench at TT and
-0.70 V, of which 215.7 mW is the sixteen tiles at 13.48 mW each (release
-1.2: 243.2 mW, tiles at 14.20 mW). That is about 329 mA in each supply,
-4.1 mA for each VDD point and 5.1 mA for each VSS point on average. Both
-levels now hold RVT cells besides LVT and SLVT, so the chip's power and
-timing analysis reads all three threshold libraries.
+The top's sign-off run gives 210.1 mW on the workload bench at TT and
+0.70 V, of which 195.6 mW is the sixteen tiles at 12.22 mW each (release
+1.3: 230.3 mW, tiles at 13.48 mW). That is about 300 mA in each supply,
+3.7 mA for each VDD point and 4.7 mA for each VSS point on average. Both
+levels hold RVT cells besides LVT and SLVT, so the chip's power and timing
+analysis reads all three threshold libraries.
 
 .. list-table:: Static IR drop, budget and sign-off figure
    :header-rows: 1
@@ -645,34 +651,36 @@ timing analysis reads all three threshold libraries.
      - run
    * - tile
      - 1%
-     - 0.27%
-     - run 025
+     - 0.23% VDD, 0.24% VSS
+     - run 029
    * - top, with each tile at its own run's power
      - 2%
-     - 1.00% VDD, 1.15% VSS
-     - run 025
+     - 0.91% VDD, 1.05% VSS
+     - run 029
    * - both together
      - 3%
-     - 1.43%
-     - run 025
+     - 1.29%
+     - run 029
 
 The worst points lie in the west tiles of the lower two tile rows, tile
-(2, 0) for VDD and tile (3, 0) for VSS, as in release 1.2.
+(2, 0) for VDD and tile (3, 0) for VSS, as in releases 1.2 and 1.3.
 
 Open items and thin margins
 ---------------------------
 
 Nothing is pending. The thinnest margins are these:
 
-- Hold at FF: +9.5 ps inside the tile, +8.1 ps at the top, +5.5 ps in
-  flat timing of both levels with the flow's parasitics (``a_data`` into an
-  A port register, also the stall report's worst at FF).
-- Setup at the top is +39.2 ps, against +79.0 ps in release 1.2, because
-  the power recovery spent the slack above its floor.
-- The tile clock pins arrive over 15 ps at SS (294.6 to 309.6 ps in the
-  flow's report), most of it the step between tile rows that the H-tree
-  has by construction. The flat skew of 56.8 ps includes it, and 22 ps of
-  skew inside the tile.
+- Setup at SS: +6.0 ps at the top, on a north B slice's launch register
+  into a tile's ``b_in[72]`` (the tile's setup requirement at that pin rose
+  in release 1.4), and +6.8 ps inside the tile, on the operand
+  feedthrough ``a_in[76]`` to ``a_out[76]``.
+- Hold at FF: +10.7 ps inside the tile, +7.2 ps at the top (a tile's drain
+  output into a capture register), +6.6 ps in flat timing of both levels
+  with the flow's parasitics, also the stall report's worst at FF.
+- The tile clock pins arrive over 15 ps at SS (285.3 to 300.2 ps in the
+  flat clock report), most of it the step between tile rows that the
+  H-tree has by construction. The flat skew of 56.8 ps includes it, and
+  14 ps of skew inside the tile.
 - A metal-only change at the top has to route again, until none is left,
   the port nets that the router opens near the die's edge at the end of a
   pass (section "Spare cells"). Release 1.2's patch therefore changed wires

@@ -1,5 +1,5 @@
-028 Release 1.4 candidate: the kept top on the new tile, its hold repair, and the renewed record
-===============================================================================================
+028 Release 1.4 candidate: the kept top, its second hold repair, and the renewed record
+=======================================================================================
 
 Both levels were built from an empty build folder on 8 threads, the tile
 at commit ``b3dd649`` and the top at ``f417bbc``, and judged against the

@@ -74,3 +74,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 028,2026-12-21,b3dd649,top,signoff,6.0,0.0,3.0,0,,27373,4038.4,,"release 1.3's top kept whole, timed on the new tile's views, all checks but drc: hold at FF +3.0 ps under the floor; frozen refuses a start equal to the final layout"
 028,2026-12-21,b3dd649+,top,signoff,40.1,0.0,-11.8,0,,27776,4089.6,,"top laid out again on the new tile's views, all checks but drc: electrical (188 pins over the slew limit) and hold at FF failed; dropped"
 028,2026-12-21,f417bbc,top,signoff,6.0,0.0,7.2,0,,27598,4065.1,,"kept top with a second routed hold repair on the new tile's views, all checks but drc with --record (29 passed): 210.13 mW; power and setup moved, record renewed"
+029,2026-12-21,cbd74f5,tile,signoff,6.8,0.0,10.7,0,0,22127,3135.9,54.5,"release 1.4 run from a clean checkout without --record: SIGNOFF PASS, record 24 of 24 against run 028's row; 12.22 mW"
+029,2026-12-21,cbd74f5,top,signoff,6.0,0.0,7.2,0,0,27598,4065.1,,"release 1.4 run from a clean checkout without --record: SIGNOFF PASS (31 passed, frozen and drc among them), record 25 of 25; 210.13 mW for the unit; 2428 s for make signoff; hand-off passed, the tile's LEF the same as release 1.3's"
