@@ -137,9 +137,12 @@ tile's netlist and parasitics in place of its timing model, the session
 gives +21.3 ps of setup at SS, inside a tile, and +7.2 ps of hold at FF,
 from a tile's drain register into the top's capture register, the same
 path as with the timing model (``runs/029-handoff-timing.txt``). That
-file's flat clock table reads a func-mode skew of ``inf``, because at
-least one register's clock pin has no finite arrival in that session's
-func mode (not traced); section "Clock" gives the flat figures.
+file's flat clock table reads a func-mode skew of ``inf``: the sixteen
+tiles' spare registers have no clock arrival in func mode there, since
+their spare gates' enables are tied low and the top's constraints hold
+only the top's own spare gates open. A chip-level session must hold the
+tiles' ``spare_g*_gate_0/ENA`` at 1 as well (section "Spare cells");
+section "Clock" gives the flat figures.
 
 Constraints
 -----------

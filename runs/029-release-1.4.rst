@@ -110,16 +110,21 @@ agrees with sign-off within 0.1 ps.
 In that session's flat clock table, the func mode's skew reads ``inf`` at
 both corners, and a note then calls func at SS over the specification's
 clock limits; the shift mode reads 61.4 ps at SS. Release 1.3's table
-(``runs/025-handoff-timing.txt``) reads the same. At least one register's
-clock pin has no finite arrival in that session's func mode; which one was
-not traced. The flat clock report of ``checks/``, which the specification's
-limits are judged by, gives 56.8 ps at SS.
+(``runs/025-handoff-timing.txt``) reads the same. Traced after the run
+with a copy of the session's script that lists the register clock pins
+without a finite arrival, on this run's hand-off files (func, SS): 512 of
+70,622, the spare registers of the sixteen tiles (``spare_gNN_reg_K`` in
+each ``u_tile_*``), at minus infinity. Their spare clock gates' enables
+are tied low, and the top's constraints, which the session reads, hold
+only the top's own spare gates open by case analysis. In the shift-mode
+session every register clock pin has an arrival (skew 61.4 ps). The flat clock report of ``checks/``, which the
+specification's limits are judged by, gives 56.8 ps at SS.
 
 Not done
 --------
 
 - The top's setup margin is +6.0 ps and the tile's +6.8 ps, against the
   floor of +5.0 ps (reasons in run 028 and the README).
-- The func-mode skew of the hand-off's plain session (above) was not
-  traced.
+- The hand-off's plain session still counts the tiles' spare registers
+  in its func-mode skew (above); its measure was not changed.
 - No scan test patterns were generated.
