@@ -16,9 +16,11 @@ gds = "build/mxu_top/mxu_top.gds"
 # keeps release 1.3's routed top: the top is laid out on release 1.3's tile
 # abstract, which rebuilds release 1.3's routed DEF, and a second routed
 # hold repair on the current tile's views then adds buffers, sizes cells and
-# routes their nets again. Compared here with release 1.3's routed DEF: the
-# logic up to sizes and buffers, the clock tree, the ports, pins and
-# outline, and the power layers stay.
+# routes their nets again. Compared here with release 1.3's routed DEF,
+# written from the rebuilt layout before the second repair and checked
+# against release 1.3's checksum (flow/top/top.mk): the logic up to sizes
+# and buffers, the clock tree, the ports, pins and outline, and the power
+# layers stay.
 [frozen]
 start = "build/mxu_top/release_1_3/mxu_top_final.def"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]

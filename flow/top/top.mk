@@ -40,10 +40,19 @@ $(TOP_KEPT)/%.lib: flow/top/release_1_3/%.lib.gz
 	mkdir -p $(@D)
 	gzip -dc $< > $@
 
-# Release 1.3's routed top, the start that sign-off's [frozen] compares with
-$(TOP_KEPT)/$(TOP)_final.def: flow/top/release_1_3/$(TOP)_final.def.xz
+# Release 1.3's routed top, the start that sign-off's [frozen] compares
+# with. The layout stages above rebuild it, so it is written from the routed
+# hold repair's database, before the second hold repair, and must have the
+# content of release 1.3's routed DEF (run 025, sha256 with the writer's
+# stamp line left out), or the build stops.
+TOP_KEPT_SHA256 := 71cfd87ba751dc4bf802c0f7edd2edc2e269d000276d4473071179ccd7c54c45
+
+$(TOP_KEPT)/$(TOP)_final.def: $(TOP_RESULTS)/5_4_eco.odb flow/write_def.tcl
 	mkdir -p $(@D)
-	xz -dc $< > $@
+	$(call pnr_script,flow/write_def.tcl,$(@D)/write_def.log,DEF_DB=$< DEF_OUT=$@.new)
+	@sum=$$(sed '1{/^# generated-by:/d}' $@.new | sha256sum | cut -d' ' -f1); \
+	if [ "$$sum" = "$(TOP_KEPT_SHA256)" ]; then mv $@.new $@; echo "kept top: release 1.3's routed DEF, sha256 $$sum"; \
+	else rm -f $@.new; echo "kept top: sha256 $$sum is not release 1.3's $(TOP_KEPT_SHA256)"; exit 1; fi
 
 .PHONY: top-kept
 top-kept: $(TOP_KEPT)/$(TOP)_final.def
