@@ -481,8 +481,9 @@ for chip integration:
   1.3's outline, pins and pin order, but its obstructions follow the new
   wires, so the file is new; its GDS (with the new tiles), netlist and
   parasitics are new too.
-- Timing at the tile's pins. A tile's drain outputs switch up to about
-  5 ps earlier at FF, and the setup requirement at some T0 inputs, such as
+- Timing at the tile's pins. On the new tile's views the drain outputs
+  reach the top's capture registers at least 5 ps earlier at FF on the
+  worst such path, and the setup requirement at some T0 inputs, such as
   ``b_in[72]``, is higher; the top's own timing on the new views reads
   +6.0 ps of setup at SS and +7.2 ps of hold at FF.
 - Scan chains. The tile's chains hold the same flops and ends in a new

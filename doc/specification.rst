@@ -441,8 +441,10 @@ carry power, fed as bump points on M9 at a regular pitch. With the tile of
 Release 1.4 changes the tile alone, in its outline and with release 1.3's
 abstract, so it keeps release 1.3's routed top: the top's layout stages read
 release 1.3's tile views and rebuild its routed top byte for byte, and a
-second routed hold repair then runs on it with the current tile's views,
-which add buffers where an end falls under the margin. Sign-off's
+second routed hold repair then runs on it with the current tile's views:
+it buffers nets whose slews into the tiles' pins the new views bound more
+tightly, pads the ends under the hold margin and sizes cells, and the
+legalizer moves neighbouring cells by a few sites. Sign-off's
 ``[frozen]`` section compares the result with release 1.3's routed top and
 keeps its logic up to sizes and buffers, its clock tree, ports, pins and
 outline, and the power layers. A later tile whose abstract changes, or a

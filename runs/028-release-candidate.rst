@@ -43,15 +43,17 @@ passed but ``record`` and ``frozen``, and two margins fell:
 
 - Hold at FF, +8.1 to +3.0 ps, under the floor of +5.0 ps: tile
   ``u_tile_r2_c3``'s ``drain_out[221]`` into ``u_drain.capture2[221]``.
-  The top is the same, so the change is the tile's view: its drain outputs
-  switch up to about 5 ps earlier at FF (clock to ``drain_out[221]``,
-  141.8 against 143.0 ps at the smallest slew and load, more at the top's
-  load).
+  The top is the same, so the change is the tile's view: the path is at
+  least 5.1 ps faster than in release 1.3, whose worst hold anywhere was
+  +8.1 ps. The view's clock-to-output tables for ``drain_out[221]`` differ
+  by 1 to 2 ps at their smallest slews (141.8 against 143.0 ps at the
+  first entry) and use other slew indices; the rest of the change was not
+  broken down.
 - Setup at SS, +39.2 to +6.0 ps, above the floor:
   ``g_north[0].u_b_slice.launch_data[72]`` into ``u_tile_r0_c0/b_in[72]``.
   In the tile, ``b_in[72]`` now reaches its T0 register through a pair of
-  small RVT inverters (INVxp33, INVxp67) that repair put beside the
-  feedthrough's output buffer and the power recovery moved to RVT. The
+  small RVT inverters (INVxp33, INVxp67, cells that repair inserted) on
+  the net that also drives the feedthrough's output buffer. The
   tile's setup requirement at that pin at SS rose from -12.7 to +79.5 ps
   at the table's slowest entry. The tile meets its own budget there (its
   worst path is +6.8 ps, elsewhere); the top's launch path was built
@@ -89,9 +91,12 @@ the new views; the setting is now private to that stage, and the top was
 built again from an empty folder.
 
 Sign-off's ``[frozen]`` now compares the final top with release 1.3's
-routed DEF (``flow/top/release_1_3``) and passes 11 of 11: logic up to
-sizes and buffers, the clock tree, ports, pins, pin order, outline, and the
-layers M8, M9, V0, V7 and V8 are kept. Its figures: 225 cells added, none
+routed DEF and passes 11 of 11: logic up to sizes and buffers, the clock
+tree, ports, pins, pin order, outline, and the layers M8, M9, V0, V7 and V8
+are kept. The earlier configuration also kept the netlist, the placement,
+the base layers and the wires on M1 to M7; the second hold repair changes
+all four (16 of 26 items failed on them, as expected), so they are no
+longer claimed. Its figures: 225 cells added, none
 removed, 118 resized, 152 moved (each by a few sites, beside a new
 buffer), 739 nets routed again.
 

@@ -195,8 +195,9 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sum
 # arcs: timed with them, release 1.3's top kept +3.0 ps of hold at FF from a
 # tile's drain output into a capture register (run 028). This ECO stage runs
 # the same routed hold repair once more on that routed top, with the current
-# tile's views: it adds hold buffers where an end is under the margin and
-# leaves every other cell where it is.
+# tile's views: it buffers nets whose slews into the tiles' pins the new
+# views bind more tightly, pads ends under the hold margin and sizes cells;
+# the legalizer moves neighbouring cells by a few sites (run 028).
 TOP_TILE_CURRENT := build/mxu_tile/views_final
 TOP_ECO_TILE_VARS = TOP_SLOW_LIBS='$(strip $(call asap7_libs,SS,LVT RVT SLVT) $(TOP_TILE_CURRENT)/mxu_tile_ss.lib)' \
 	TOP_FAST_LIBS='$(strip $(call asap7_libs,FF,LVT RVT SLVT) $(TOP_TILE_CURRENT)/mxu_tile_ff.lib)' \
