@@ -262,7 +262,7 @@ alone with ``+test=NAME``.
        path under the margin, in both modes at FF. Hold at FF must stay at
        +5 ps or more in shift mode at each level and flat.
      - Scan shift on all 21 chains, sign-off slack in shift mode and flat
-       timing of the release run (run 029); the trial in run 027.
+       timing of the release run (run 030); the trial in run 027.
    * - R23
      - With less padding and a smaller tile, the input ports' hold can
        change: the port budgets count from the mean clock arrival, which
@@ -273,7 +273,7 @@ alone with ``+test=NAME``.
        routed hold repair with extracted wires; no padding at a port is
        cut by hand. The top's sign-off and flat timing read the new tile.
      - Tile sign-off slack, the top's sign-off on the new tile's views and
-       flat timing of the release run (run 029).
+       flat timing of the release run (run 030).
    * - R24
      - The kit's small drives (xp33 to xp67) now map logic with slack. A
        weak cell on a long or branching net can break a slew or
@@ -287,7 +287,7 @@ alone with ``+test=NAME``.
        routing and DRC checks judge the result; DRC ran on further windows
        with other seeds.
      - Sign-off electrical, routing and DRC checks and the router counts
-       of the release run (run 029); DRC on more windows in run 028.
+       of the release run (run 030); DRC on more windows in run 028.
    * - R25
      - The top is kept from release 1.3 and timed on the new tile's
        views. The tile's clock insertion, port arrivals and feedthrough
@@ -304,4 +304,4 @@ alone with ``+test=NAME``.
        of the top from the same scripts on the new views failed slew and
        port hold and was dropped (run 028).
      - Top sign-off with ``[frozen]``, flat timing, stall report and flat
-       clock report of the release run (run 029); the candidate in run 028.
+       clock report of the release run (run 030); the candidate in run 028.

@@ -25,7 +25,7 @@ targets in turn:
   the figures with the top's sign-off run, writes the manifest and checks
   it.
 
-.. list-table:: Hand-off of release 1.4 (commit ``cbd74f5``, run 029)
+.. list-table:: Hand-off of release 1.4 (commit ``dc8426d``, run 030)
    :header-rows: 1
 
    * - view
@@ -35,46 +35,46 @@ targets in turn:
    * - layout
      - ``mxu_top.gds`` (tiles merged), ``mxu_tile.gds``
      -
-     - the flow, signed off in run 029
+     - the flow, signed off in run 030
    * - abstract
      - ``mxu_top.lef``, ``mxu_tile.lef``
      -
-     - ``make handoff`` and ``tile-handoff`` from the routed layouts of run 029
+     - ``make handoff`` and ``tile-handoff`` from the routed layouts of run 030
    * - timing model of the tile
      - ``mxu_tile_ss.lib``, ``mxu_tile_tt.lib``, ``mxu_tile_ff.lib``
      - SS, TT, FF
-     - ``tile-handoff`` from the tile's sign-off parasitics of run 029
+     - ``tile-handoff`` from the tile's sign-off parasitics of run 030
    * - routed netlists with scan
      - ``mxu_top.v``, ``mxu_tile.v``
      -
-     - the sign-off runs of run 029
+     - the sign-off runs of run 030
    * - parasitics
      - ``mxu_top_CORNER.spef``, ``mxu_tile_CORNER.spef`` (``ss``, ``tt``,
        ``ff``)
      - SS, TT, FF
-     - the sign-off runs of run 029
+     - the sign-off runs of run 030
    * - constraints
      - ``mxu_top_MODE_CORNER.sdc``, ``mxu_tile_MODE_CORNER.sdc`` (``func``
        or ``shift``, then ``ss``, ``tt`` or ``ff``)
      - func and shift at SS, TT, FF
-     - ``make handoff`` at ``cbd74f5``
+     - ``make handoff`` at ``dc8426d``
    * - scan chains
      - ``mxu_top_scan_chains.txt``, ``mxu_tile_scan_chains.txt``
      -
-     - ``make handoff`` at ``cbd74f5``
+     - ``make handoff`` at ``dc8426d``
    * - spare cells
      - ``mxu_top_spares.txt``, ``mxu_tile_spares.txt``
      -
-     - ``make handoff`` at ``cbd74f5``, from the routed DEF that each
+     - ``make handoff`` at ``dc8426d``, from the routed DEF that each
        level's sign-off run read
    * - timing check
      - ``handoff_timing.txt``
      - func and shift at SS and FF
-     - ``make handoff`` at ``cbd74f5``
+     - ``make handoff`` at ``dc8426d``
    * - manifest
      - ``manifest.txt``, with the size and sha256 of each file
      -
-     - ``make handoff`` at ``cbd74f5``
+     - ``make handoff`` at ``dc8426d``
 
 The netlists and parasitics are those that the sign-off run of each level
 extracted from its layout. The tile's timing models were written from the
@@ -93,20 +93,20 @@ top's run merged or read another tile view than the one handed off, or when
 the constraints differ from those that the sign-off runs read, or a spare
 list comes from another DEF than its level's sign-off run read.
 
-The release 1.4 hand-off was made by ``make handoff`` after run 029, the
-``make signoff`` of commit ``cbd74f5`` from a clean checkout, in which both
+The release 1.4 hand-off was made by ``make handoff`` after run 030, the
+``make signoff`` of commit ``dc8426d`` from a clean checkout, in which both
 levels passed sign-off. ``handoff-check`` passed. The manifest marks each
 file as changed or the same against the content of release 1.3's hand-off
 (``runs/025-handoff-content.txt``), with the dates that GDS and SPEF
 writers stamp in left out. The tile's abstract is the same; every other
-view of both levels changed (``runs/029-handoff-manifest.txt``). The top's
+view of both levels changed (``runs/030-handoff-manifest.txt``). The top's
 abstract changed with its wires, although its outline, pins and pin order
 did not (section "Release 1.4, a smaller tile in the same outline"). The
-figures below come from run 029 unless they name another run. Release 1.3
+figures below come from run 030 unless they name another run. Release 1.3
 (commit ``760b55d``, run 025) is the previous hand-off, release 1.2
 (commit ``40a5995``, run 021) the one before.
 
-.. list-table:: Plain timing session on the hand-off files against the top's sign-off, run 029
+.. list-table:: Plain timing session on the hand-off files against the top's sign-off, run 030
    :header-rows: 1
 
    * - mode, corner
@@ -136,7 +136,7 @@ at the same mean, so a figure can differ by a few tenths of a ps. With the
 tile's netlist and parasitics in place of its timing model, the session
 gives +21.3 ps of setup at SS, inside a tile, and +7.2 ps of hold at FF,
 from a tile's drain register into the top's capture register, the same
-path as with the timing model (``runs/029-handoff-timing.txt``). That
+path as with the timing model (``runs/030-handoff-timing.txt``). That
 file's flat clock table reads a func-mode skew of ``inf``: the sixteen
 tiles' spare registers have no clock arrival in func mode there, since
 their spare gates' enables are tied low and the top's constraints hold
@@ -164,7 +164,7 @@ with the views of its corner. Object names from synthesis carry ``$``
 substitutes nothing. The tile's files hold the tile's own budgets at its
 pins, which the top meets, and serve to time the tile alone.
 
-.. list-table:: Mean clock arrival at the top's registers, hand-off constraints, run 029
+.. list-table:: Mean clock arrival at the top's registers, hand-off constraints, run 030
    :header-rows: 1
 
    * - clock
@@ -239,7 +239,7 @@ Clock
 (x = 351.71 um), where the cluster's clock spine ends. ``ring_clk`` is on
 M5 at the south edge at x = 21.08 um.
 
-.. list-table:: Insertion delay of ``clk``, flat over every register of both levels, run 029
+.. list-table:: Insertion delay of ``clk``, flat over every register of both levels, run 030
    :header-rows: 1
 
    * - corner
@@ -322,7 +322,7 @@ Scan is full scan with synchronous resets. ``scan_en`` at 1 selects shift on
 every flop and opens every clock gate. Shift runs at 100 MHz on both clocks
 with the 4.0 ns port budgets above. In func ``scan_en`` must be held at 0.
 
-.. list-table:: Chains of the top, hand-off of run 029
+.. list-table:: Chains of the top, hand-off of run 030
    :header-rows: 1
 
    * - chains
@@ -656,15 +656,15 @@ analysis reads all three threshold libraries.
    * - tile
      - 1%
      - 0.23% VDD, 0.24% VSS
-     - run 029
+     - run 030
    * - top, with each tile at its own run's power
      - 2%
      - 0.91% VDD, 1.05% VSS
-     - run 029
+     - run 030
    * - both together
      - 3%
      - 1.29%
-     - run 029
+     - run 030
 
 The worst points lie in the west tiles of the lower two tile rows, tile
 (2, 0) for VDD and tile (3, 0) for VSS, as in releases 1.2 and 1.3.

@@ -196,5 +196,5 @@ among them; 29 passed, ``record`` wrote 23 figures) renewed the top's row
 of ``runs/signoff.csv``: power 230.256 to 210.129 mW, setup 0.039179 to
 0.006023 ns, hold 0.008138 to 0.007206 ns, cell area 4,038.44 to 4,065.06
 um2 and wire length 321,776 to 325,715 um, for the causes in the table
-above. The other figures are unchanged. The release run (run 029)
+above. The other figures are unchanged. The release run (run 030)
 compares against this row and the tile's row of ``6d8f3f9``.

@@ -75,4 +75,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 028,2026-12-21,b3dd649+,top,signoff,40.1,0.0,-11.8,0,,27776,4089.6,,"top laid out again on the new tile's views, all checks but drc: electrical (188 pins over the slew limit) and hold at FF failed; dropped"
 028,2026-12-21,f417bbc,top,signoff,6.0,0.0,7.2,0,,27598,4065.1,,"kept top with a second routed hold repair on the new tile's views, all checks but drc with --record (29 passed): 210.13 mW; power and setup moved, record renewed"
 029,2026-12-21,cbd74f5,tile,signoff,6.8,0.0,10.7,0,0,22127,3135.9,54.5,"release 1.4 run from a clean checkout without --record: SIGNOFF PASS, record 24 of 24 against run 028's row; 12.22 mW"
-029,2026-12-21,cbd74f5,top,signoff,6.0,0.0,7.2,0,0,27598,4065.1,,"release 1.4 run from a clean checkout without --record: SIGNOFF PASS (31 passed, frozen and drc among them), record 25 of 25; 210.13 mW for the unit; 2428 s for make signoff; hand-off passed, the tile's LEF the same as release 1.3's"
+029,2026-12-21,cbd74f5,top,signoff,6.0,0.0,7.2,0,0,27598,4065.1,,"first release 1.4 run (repeated as run 030) from a clean checkout without --record: SIGNOFF PASS (31 passed, frozen and drc among them), record 25 of 25; 210.13 mW for the unit; 2428 s for make signoff; hand-off passed, the tile's LEF the same as release 1.3's"
+030,2026-12-21,dc8426d,tile,signoff,6.8,0.0,10.7,0,0,22127,3135.9,54.5,"release 1.4 run from a clean checkout without --record, repeating run 029 without the committed release 1.3 DEF: SIGNOFF PASS, record 24 of 24; same DEF as run 029"
+030,2026-12-21,dc8426d,top,signoff,6.0,0.0,7.2,0,0,27598,4065.1,,"release 1.4 run from a clean checkout without --record: SIGNOFF PASS (31 passed, frozen on the rebuilt and checksummed start, drc), record 25 of 25; 210.13 mW; 2620 s for make signoff; hand-off content equal to run 029's"
