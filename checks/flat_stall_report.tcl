@@ -1,8 +1,9 @@
 set check_name "stall report"
 source [file join [file dirname [info script]] flat_design.tcl]
 
-set t0_budget $::env(CHECK_T0_BUDGET)
-set feedthrough_budget $::env(CHECK_FEEDTHROUGH_BUDGET)
+source constraints/grade.tcl
+set t0_budget $t0_arrival
+set feedthrough_budget $feedthrough
 
 # REGISTER GROUPS
 # Names as synthesis leaves them in the top's netlist

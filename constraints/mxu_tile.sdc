@@ -9,7 +9,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # CLOCK
-set period 833
+source constraints/grade.tcl
+set period $core_period
 if {$mode eq "shift"} {
     set period 10000
 }
@@ -58,25 +59,19 @@ set_load 6 $outputs
 # Every budget counts from the mean clock arrival at the tile's registers.
 set outside [at_mean_arrival clk]
 
-# T0 inputs must arrive 500 ps after the launching edge (60% of the period).
-# The top balances its launch registers against the tile's 200 ps of
-# internal latency, so they see the mean edge of the tile's registers. The
-# latency is then already in the reference and takes nothing off the
-# budget: 500 - 0 = 500 ps of input delay. Before the tree both edges are
-# ideal, which gives the same.
+# T0 inputs must arrive by t0_arrival after the launching edge. The top
+# balances its launch registers against the tile's internal latency, so
+# they see the mean edge of the tile's registers. The latency is then
+# already in the reference and takes nothing off the budget. Before the
+# tree both edges are ideal, which gives the same.
 set t0_inputs [get_ports {a_in[*] b_in[*] ctl_in[*] rst_in}]
-set t0_arrival 500
 set_input_delay {*}$outside -max $t0_arrival $t0_inputs
 set_input_delay {*}$outside -min 0 $t0_inputs
 
-# Three feedthroughs of 95 ps bring a T0 input to 500 ps, which leaves
-# 500 - 3 * 95 = 215 ps for a launch register, its strip and the channels.
-# The drain chain is the same path reversed: the drain register gets 215 ps
-# to the pin (output delay 833 - 215 = 618 ps), and the westernmost slice
-# reaches the fourth tile's drain_in after two feedthroughs, at
-# 215 + 2 * 95 = 405 ps.
-set feedthrough 95
-set drain_launch 215
+# The drain chain is the broadcast reversed: the drain register gets the
+# launch share to the pin, and the westernmost slice reaches the fourth
+# tile's drain_in after two feedthroughs.
+set drain_launch $launch_to_tile
 set drain_arrival [expr {$drain_launch + 2 * $feedthrough}]
 set drain_inputs [get_ports {drain_in[*]}]
 set_input_delay {*}$outside -max $drain_arrival $drain_inputs
@@ -103,19 +98,20 @@ set_output_delay {*}$outside -min 0 $drain_feedthrough_outputs
 # Scan chains run from tile to tile through the top, half a period each way.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max [expr {$period / 2}] $scan_inputs
+set_input_delay {*}$outside -max [expr {$period / 2.0}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max [expr {$period / 2}] $scan_outputs
+set_output_delay {*}$outside -max [expr {$period / 2.0}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # FEEDTHROUGHS
-# Pass-throughs are true single-cycle paths between ports, bounded to 95 ps
-# pin to pin so that a beat crosses a row of tiles in one cycle. The bound
-# is between pins, so -ignore_clock_latency keeps the clock uncertainty out
-# of it. The arrival at the output still counts the input delay and, after
-# the tree, the reference register's latency, so the bound adds both. The
-# flow loads two corners and names the slow one, which binds.
-set latency [mean_clock_arrival clk slow]
+# Pass-throughs are true single-cycle paths between ports, bounded pin to
+# pin so that a beat crosses a row of tiles in one cycle. The bound is
+# between pins, so -ignore_clock_latency keeps the clock uncertainty out of
+# it. The arrival at the output still counts the input delay and, after the
+# tree, the reference register's late latency, so the bound adds both. The
+# late latency is the mean's times the late derate. The flow loads two
+# corners and names the slow one, which binds.
+set latency [expr {1.05 * [mean_clock_arrival clk slow]}]
 
 foreach {from to arrival} [list \
     {a_in[*]} {a_out[*]} $t0_arrival \
@@ -123,11 +119,11 @@ foreach {from to arrival} [list \
     {ctl_in[*]} {ctl_out[*]} $t0_arrival \
     rst_in rst_out $t0_arrival \
 ] {
-    # Pass-through of a T0 input, 95 ps pin to pin
+    # Pass-through of a T0 input
     set_max_delay -ignore_clock_latency [expr {$arrival + $feedthrough + $latency}] \
         -from [get_ports $from] -to [get_ports $to]
 }
 
-# Pass-through of the drain chain, 95 ps pin to pin
+# Pass-through of the drain chain
 set_max_delay -ignore_clock_latency [expr {$drain_arrival + $feedthrough + $latency}] \
     -from $drain_inputs -to $drain_feedthrough_outputs

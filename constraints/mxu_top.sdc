@@ -6,17 +6,18 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # CLOCKS
 # In shift a tester drives and samples every pin 40% into the 10 ns period.
 # In func the scan ports carry nothing and get only a small budget.
+source constraints/grade.tcl
 if {$mode eq "shift"} {
-    set core_period 10000
+    set clock_period 10000
     set ring_period 10000
     array set budget {stream_in 4000 stream_out 4000 credit_in 4000 result_out 4000 ring_in 4000 ring_out 4000 scan 4000}
 } else {
-    set core_period 833
+    set clock_period $core_period
     set ring_period 5000
     array set budget {stream_in 375 stream_out 375 credit_in 415 result_out 335 ring_in 2000 ring_out 2000 scan 100}
 }
 
-create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name clk -period $clock_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -68,14 +69,11 @@ set_output_delay {*}$core -max $budget(result_out) [get_ports {res_valid res_dat
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_data[*]}]
 
 # LAUNCH TO THE FIRST TILES
-# Every T0 input must arrive by 500 ps after the launching edge, and the
-# fourth tile of a row or column is reached through three feedthroughs of
-# 95 ps, which leaves 215 ps from a launch register to the first tile's pin.
-# The clock paths are left out, as in the tile's own feedthrough bound. The
-# timer adds the tile model's setup time at the pin to this bound.
+# The speed grade sets the launch share of the T0 budget, from a launch
+# register to the first tile's pin. The clock paths are left out, as in the
+# tile's own feedthrough bound. The timer adds the tile model's setup time
+# at the pin to this bound.
 if {$mode eq "func"} {
-    set launch_to_tile 215
-
     # Control bundle and tile reset, row launch registers to column 0
     set_max_delay $launch_to_tile -ignore_clock_latency \
         -from [get_cells {g_west[*].u_control_launch.launch_*}] \
@@ -120,12 +118,12 @@ set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 
 # rst_n is asynchronous and enters only its two-flop synchronizer, so it is
 # bounded to one core period from the pin, with no hold check.
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is asynchronous and enters only its synchronizer in the ring
 # domain, bounded like rst_n.
-set_max_delay 833 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS
@@ -133,10 +131,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # synchronizers and held registers of the core. The set is sampled only
 # after the request has passed two core flops, so one core period bounds
 # its skew against the request.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The acknowledge and the core's valid flag enter synchronizers in the ring
 # domain. One core period keeps their wires short.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

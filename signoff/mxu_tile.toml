@@ -29,24 +29,25 @@ reason = "spare registers feed only the scan chains, and with their clock gates 
 [power]
 workload = "test=workload"
 
-# Port budgets: scan ports at half the period; T0 inputs by 500 ps and the
-# drain register to its pin within 215 ps, as the specification's budgets
-# derive.
+# Port budgets at the 1.3 GHz grade (769 ps): scan ports at half the period,
+# T0 inputs by 461 ps and the drain register to its pin within 215 ps, as the
+# specification's budgets derive. The SDC's budgets at the 1.2 GHz grade are
+# longer, so the same bars hold for both.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.4165]
-output_ns = [0.0, 0.4165]
+input_ns = [0.0, 0.3845]
+output_ns = [0.0, 0.3845]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 6
 against = "mean"
 
 [[timing.port]]
 name = ["a_in*", "b_in*", "ctl_in*", "rst_in"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.461]
 
 [[timing.port]]
 name = "drain_out*"
-output_ns = [0.0, 0.618]
+output_ns = [0.0, 0.554]
 
 # The tile at its own ports, with reset and drain loads together, which the
 # top's control launch never presents.

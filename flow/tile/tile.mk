@@ -4,6 +4,7 @@ TILE := mxu_tile
 TILE_BUILD := build/$(TILE)
 TILE_CONFIG := flow/tile/config.mk
 TILE_SDC := constraints/$(TILE).sdc
+TILE_SDC_FILES := $(TILE_SDC) constraints/grade.tcl
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/$(TILE)/base
 TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_NETLIST := $(TILE_BUILD)/synth/$(TILE).v
@@ -52,7 +53,7 @@ tile_timed = start=$$(date +%s); $(2); status=$$?; \
 
 # SYNTHESIS
 TILE_SYNTH_EFFORT := high
-$(eval $(call tile_stamp,synth,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/flow.mk,$(TILE_SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT)))
+$(eval $(call tile_stamp,synth,$(TILE_RTL) $(TILE_SDC_FILES) $(SYNTH_SCRIPT) tools/flow.mk,$(TILE_SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT)))
 
 $(TILE_NETLIST): private SYNTH_EFFORT = $(TILE_SYNTH_EFFORT)
 $(TILE_NETLIST): $(TILE_STAMPS)/synth.sum
@@ -60,7 +61,7 @@ $(TILE_NETLIST): $(TILE_STAMPS)/synth.sum
 
 # FLOORPLAN
 # The netlist and constraints take the place of the flow's own synthesis.
-TILE_FLOORPLAN_INPUTS := $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) \
+TILE_FLOORPLAN_INPUTS := $(TILE_NETLIST) $(TILE_SDC_FILES) $(TILE_CONFIG) \
 	flow/tile/pins.tcl flow/tile/scan_swap.tcl flow/tile/pdn.tcl
 
 $(eval $(call tile_stamp,floorplan,$(TILE_FLOORPLAN_INPUTS),$(TILE_DONT_USE)))
@@ -91,7 +92,7 @@ $(TILE_BUILD)/$(TILE)_placed.def: $(TILE_RESULTS)/3_place.odb flow/tile/report_s
 	@cat $(TILE_BUILD)/placed.txt
 
 # CLOCK TREE
-TILE_CTS_INPUTS := $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_SDC) flow/tile/cts_pre.tcl flow/tile/cts_post.tcl \
+TILE_CTS_INPUTS := $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_SDC_FILES) flow/tile/cts_pre.tcl flow/tile/cts_post.tcl \
 	flow/tile/scan_order.tcl
 
 $(eval $(call tile_stamp,cts,$(TILE_CTS_INPUTS),$(TILE_DONT_USE)))
@@ -112,7 +113,7 @@ TILE_FILL_CELLS := $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75
 	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 TILE_HOLD_MARGIN := $(shell awk '/^export HOLD_SLACK_MARGIN/ {print $$4}' $(TILE_CONFIG))
 
-$(eval $(call tile_stamp,eco,$(TILE_RESULTS)/5_3_fillcell.odb $(TILE_CONFIG) $(TILE_SDC) flow/tile/eco.tcl tools/eco_hold.tcl,$(TILE_DONT_USE)))
+$(eval $(call tile_stamp,eco,$(TILE_RESULTS)/5_3_fillcell.odb $(TILE_CONFIG) $(TILE_SDC_FILES) flow/tile/eco.tcl tools/eco_hold.tcl,$(TILE_DONT_USE)))
 
 $(TILE_RESULTS)/5_4_eco.odb: $(TILE_STAMPS)/eco.sum
 	@$(call tile_timed,eco,$(call pnr_script,flow/tile/eco.tcl,$(TILE_BUILD)/eco.log,\
@@ -196,19 +197,19 @@ TILE_VIEW_VARS := VIEW_DB=$(TILE_RESULTS)/3_place.odb VIEW_SDC=$(TILE_SDC) SDC_N
 .PHONY: tile-abstract
 tile-abstract: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib $(TILE_VIEWS)/$(TILE)_ff.lib
 
-$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/tile/abstract.tcl
+$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC_FILES) flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_VIEWS)/ss.log,$(TILE_VIEW_VARS) \
 		VIEW_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT RVT))' VIEW_LIBRARY=$(TILE)_ss \
 		VIEW_LIB=$(TILE_VIEWS)/$(TILE)_ss.lib VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef)
 
-$(TILE_VIEWS)/$(TILE)_tt.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/tile/abstract.tcl
+$(TILE_VIEWS)/$(TILE)_tt.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC_FILES) flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_VIEWS)/tt.log,$(TILE_VIEW_VARS) \
 		VIEW_LIBS='$(strip $(call asap7_libs,TT,LVT SLVT RVT))' VIEW_LIBRARY=$(TILE)_tt \
 		VIEW_LIB=$(TILE_VIEWS)/$(TILE)_tt.lib)
 
-$(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/tile/abstract.tcl
+$(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC_FILES) flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_VIEWS)/ff.log,$(TILE_VIEW_VARS) \
 		VIEW_LIBS='$(strip $(call asap7_libs,FF,LVT SLVT RVT))' VIEW_LIBRARY=$(TILE)_ff \
@@ -229,7 +230,7 @@ tile-signoff: $(TILE_VERDICT)
 # The run depends on the content of what it reads, as the stages do: the
 # layout, the netlist, the constraints, the design's sources, the bench and
 # its cases, and the configuration.
-TILE_SIGNOFF_INPUTS := $(TILE_BUILD)/$(TILE)_final.def $(TILE_BUILD)/$(TILE).gds $(TILE_NETLIST) $(TILE_SDC) \
+TILE_SIGNOFF_INPUTS := $(TILE_BUILD)/$(TILE)_final.def $(TILE_BUILD)/$(TILE).gds $(TILE_NETLIST) $(TILE_SDC_FILES) \
 	$(TILE_DESIGN) $(sort $(wildcard rtl/*.v tb/*.sv tb/pending tb/runs.txt tb/models/* tests/cases/*)) signoff/$(TILE).toml signoff/$(TILE).limits.toml
 
 $(eval $(call tile_stamp,signoff,$(TILE_SIGNOFF_INPUTS),$(TILE_SIGNOFF_ARGS)))
@@ -255,7 +256,7 @@ tile-handoff: $(TILE_HANDOFF)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(TIL
 	$(TILE_HANDOFF)/$(TILE)_$(corner).spef) $(TILE_HANDOFF)/$(TILE).v $(TILE_HANDOFF)/$(TILE).sdc $(TILE_BUILD)/$(TILE).gds
 	@ls -l $^
 
-$(TILE_HANDOFF)/$(TILE)_%.lib: $(TILE_VERDICT) $(TILE_SDC) flow/tile/abstract.tcl
+$(TILE_HANDOFF)/$(TILE)_%.lib: $(TILE_VERDICT) $(TILE_SDC_FILES) flow/tile/abstract.tcl
 	mkdir -p $(@D)
 	$(call pnr_script,flow/tile/abstract.tcl,$(TILE_HANDOFF)/$*.log, \
 		VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_SIGNOFF)/parasitics/$(call tile_corner,$*).spef \

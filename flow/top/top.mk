@@ -6,6 +6,7 @@ TOP := mxu_top
 TOP_BUILD := build/$(TOP)
 TOP_CONFIG := flow/top/config.mk
 TOP_SDC := constraints/$(TOP).sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/grade.tcl
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 TOP_BASE := $(TOP_BUILD)/base
@@ -74,14 +75,14 @@ top-final: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds
 # ports' driving cell.
 $(TOP_NETLIST): private THREADS = $(TOP_THREADS)
 $(TOP_NETLIST): private SYNTH_LIBS += $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(TOP_TILE_SLOW)
-$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_SLOW) tools/flow.mk,$(TOP_SYNTH_DONT_USE)))
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(TOP_TILE_SLOW) tools/flow.mk,$(TOP_SYNTH_DONT_USE)))
 
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sum
 	@$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_SYNTH_DONT_USE),mxu_tile)
 
 # FLOORPLAN
 # The netlist and constraints take the place of the flow's own synthesis.
-TOP_FLOORPLAN_INPUTS := $(TOP_LAYOUT_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE_LEF) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) \
+TOP_FLOORPLAN_INPUTS := $(TOP_LAYOUT_NETLIST) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_TILE_LEF) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) \
 	flow/top/outline.tcl flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl
 
 $(TOP_RESULTS)/2_floorplan.odb: private THREADS = $(TOP_THREADS)
@@ -119,7 +120,7 @@ $(TOP_BUILD)/$(TOP)_placed.def: $(TOP_RESULTS)/3_place.odb flow/top/report_stage
 # Trunk, H-tree and strip branches, the leaf trees, the branch balance,
 # then timing repair against the built tree.
 $(TOP_RESULTS)/4_cts.odb: private THREADS = $(TOP_THREADS)
-$(eval $(call top_stamp,cts,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) \
+$(eval $(call top_stamp,cts,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC_FILES) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) \
 	flow/top/clock_trunk.tcl flow/top/cts_post.tcl flow/top/scan_order.tcl flow/top/port_reference.tcl,$(TOP_DONT_USE)))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sum
@@ -150,7 +151,7 @@ TOP_FILL_CELLS := $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t
 TOP_HOLD_MARGIN := $(shell awk '/^export HOLD_SLACK_MARGIN/ {print $$4}' $(TOP_CONFIG))
 
 $(TOP_RESULTS)/5_4_eco.odb: private THREADS = $(TOP_THREADS)
-$(eval $(call top_stamp,eco,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_CONFIG) $(TOP_SDC) flow/top/eco.tcl flow/top/port_reference.tcl tools/eco_hold.tcl,$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_CONFIG) $(TOP_SDC_FILES) flow/top/eco.tcl flow/top/port_reference.tcl tools/eco_hold.tcl,$(TOP_DONT_USE)))
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sum
 	@$(call pnr_script,flow/top/eco.tcl,$(TOP_BUILD)/eco.log,\
@@ -198,7 +199,7 @@ $(TOP_CHANGED)/changed.txt: $(TOP_LAYOUT_NETLIST) $(TOP_NETLIST) tools/changed_p
 	@echo "registers changed: $$(wc -l < $@)"; cat $@
 
 $(TOP_PATCH_RESULTS)/5_route.odb: private THREADS = $(TOP_THREADS)
-$(eval $(call top_stamp,patch,$(TOP_RESULTS)/6_1_fill.odb $(TOP_SDC) $(TOP_CHANGED)/changed.txt flow/top/patch.tcl $(TOP_PATCH) \
+$(eval $(call top_stamp,patch,$(TOP_RESULTS)/6_1_fill.odb $(TOP_SDC_FILES) $(TOP_CHANGED)/changed.txt flow/top/patch.tcl $(TOP_PATCH) \
 	tools/wiring_check.tcl,))
 
 $(TOP_PATCH_RESULTS)/5_route.odb: $(TOP_STAMPS)/patch.sum
