@@ -52,10 +52,16 @@ tile_timed = start=$$(date +%s); $(2); status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TILE_TIMES); exit $$status
 
 # SYNTHESIS
+# TILE_SYNTH_PERIOD, when set, maps the tile for a core period of its own
+# (ps) in place of the speed grade's.
 TILE_SYNTH_EFFORT := high
-$(eval $(call tile_stamp,synth,$(TILE_RTL) $(TILE_SDC_FILES) $(SYNTH_SCRIPT) tools/flow.mk,$(TILE_SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT)))
+TILE_SYNTH_PERIOD ?=
+$(eval $(call tile_stamp,synth,$(TILE_RTL) $(TILE_SDC_FILES) $(SYNTH_SCRIPT) tools/flow.mk,$(TILE_SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT) $(TILE_SYNTH_PERIOD)))
 
 $(TILE_NETLIST): private SYNTH_EFFORT = $(TILE_SYNTH_EFFORT)
+ifneq ($(TILE_SYNTH_PERIOD),)
+$(TILE_NETLIST): export MXU_CORE_PERIOD = $(TILE_SYNTH_PERIOD)
+endif
 $(TILE_NETLIST): $(TILE_STAMPS)/synth.sum
 	@$(call tile_timed,synth,$(call synthesize,$(TILE),$(TILE_RTL),$(TILE_SDC),$(TILE_BUILD)/synth,$(TILE_SYNTH_DONT_USE),))
 
