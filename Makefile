@@ -7,6 +7,7 @@ include tools/flow.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
 include checks/checks.mk
+include checks/timing_read.mk
 include checks/scan.mk
 include flow/handoff/handoff.mk
 
