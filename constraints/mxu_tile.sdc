@@ -113,17 +113,25 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # corners and names the slow one, which binds.
 set latency [expr {1.05 * [mean_clock_arrival clk slow]}]
 
+# Sign-off's reference register sits some 6 ps above the mean, and the flow
+# reads the pass-through buffers up to 7 ps faster than sign-off, so the
+# flow's repair works to a bound shorter by TILE_FEEDTHROUGH_MARGIN ps,
+# which only the flow sets.
+if {[info exists ::env(TILE_FEEDTHROUGH_MARGIN)]} {
+    set latency [expr {$latency - $::env(TILE_FEEDTHROUGH_MARGIN)}]
+}
+
 foreach {from to arrival} [list \
     {a_in[*]} {a_out[*]} $t0_arrival \
     {b_in[*]} {b_out[*]} $t0_arrival \
     {ctl_in[*]} {ctl_out[*]} $t0_arrival \
     rst_in rst_out $t0_arrival \
 ] {
-    # Pass-through of a T0 input
+    # Pass-through of a T0 input, within the feedthrough budget pin to pin
     set_max_delay -ignore_clock_latency [expr {$arrival + $feedthrough + $latency}] \
         -from [get_ports $from] -to [get_ports $to]
 }
 
-# Pass-through of the drain chain
+# Pass-through of the drain chain, within the feedthrough budget pin to pin
 set_max_delay -ignore_clock_latency [expr {$drain_arrival + $feedthrough + $latency}] \
     -from $drain_inputs -to $drain_feedthrough_outputs

@@ -1,7 +1,8 @@
 Mugwort-MXU specification
 =========================
 
-Mugwort-MXU is an FP8 matrix unit for ASAP7 at 1.2 GHz (period 833 ps). Sixteen
+Mugwort-MXU is an FP8 matrix unit for ASAP7 at 1.3 GHz (period 769 ps), and
+the same layout serves a 1.2 GHz grade (833 ps). Sixteen
 copies of one hardened tile, ``mxu_tile``, sit in a 4x4 grid under a control top,
 ``mxu_top``. Each tile holds four lanes and each lane owns one FP32 output, so the
 array computes an 8x8 block of outputs per row group and performs 512
@@ -379,7 +380,7 @@ Modes and test
      - shift
    * - core
      - ``clk``
-     - 0.833 ns
+     - 0.769 ns (1.3 GHz grade), 0.833 ns (1.2 GHz grade)
      - 10 ns
    * - ring
      - ``ring_clk``
@@ -731,13 +732,96 @@ REVISION value, and software tells one metal revision from another by it.
 Budgets
 -------
 
-Timing. After 25 ps of setup uncertainty and 5% derates, a register-to-register
-path keeps about 700 ps of logic at SS. The longest broadcast path, from an A
-launch register through three tiles into the fourth tile's T0, crosses about
-315 um (release 1.5). Each tile's feedthrough is budgeted 95 ps at SS, pin to pin, with
-BUFx8 or stronger at the pins, and every T0 input must arrive by 500 ps after
-the launching edge (60% of the period). The drain chain has the same shape
-reversed: a tile's drain register, three feedthroughs, then the east capture.
+Timing. The speed grade is one value, the core period, from which the
+constraints of both levels take every figure that follows it
+(``constraints/grade.tcl``). The 1.3 GHz grade has a period of 769 ps, which
+matches the command clock of HBM3 at 5.2 Gb/s, so the memory-side FIFOs stay
+1:1. The 1.2 GHz grade (833 ps) is the same layout timed at the longer
+period. The corners, derates and uncertainties are those of every release,
+and so is each port budget in picoseconds, which leaves each port path 64 ps
+less at 769 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - 769 ps
+     - 833 ps
+     - rule
+   * - logic of a register-to-register path at SS
+     - about 640 ps
+     - about 700 ps
+     - period less 25 ps of uncertainty, over the 5% late derate, less the
+       register's clock-to-output and setup
+   * - T0 input arrival after the launching edge
+     - 461 ps
+     - 500 ps
+     - 60% of the period
+   * - launch register, its strip and the channels to the first tile
+     - 200 ps
+     - 200 ps
+     - the top's bound to the first tile's pins
+   * - feedthrough, pin to pin at SS
+     - 87 ps
+     - 100 ps
+     - a third of what the T0 arrival leaves after the launch
+   * - drain register to the tile pin
+     - 200 ps
+     - 200 ps
+     - as the launch, the chain reversed
+   * - drain input arrival, westernmost slice
+     - 374 ps
+     - 400 ps
+     - launch share and two feedthroughs
+   * - port registers from the mean clock arrival
+     - 38.5 ps
+     - 41.7 ps
+     - 5% of the period
+
+The longest broadcast path, from an A launch register through three tiles
+into the fourth tile's T0, crosses about 315 um (release 1.5). In release
+1.5's layout the latest T0 input arrived at 409.7 ps and the slowest
+feedthrough took 68.8 ps in flat timing, inside both budgets at 769 ps. Up
+to release 1.5 the launch share was 215 ps and the feedthrough 95 ps. At
+769 ps that split leaves 82 ps a feedthrough, and the tile alone, with its
+port driver and load, reads its pass-throughs at 68 to 72 ps, a wire of
+64 um on M6 between two BUFx6f. The top's launch paths met 215 ps with
+43.9 ps to spare, so the launch share is 200 ps and each feedthrough gets
+87 ps. The tile's feedthrough bound is between pins, so the constraints
+add the reference register's late latency (the mean times the 5% late
+derate) to it. Sign-off's reference register sits some 5 ps above the
+mean, and the flow reads the pass-throughs up to 10 ps faster than
+sign-off, so the flow's own bound is 10 ps shorter, and both port buffers
+of a pass-through are fixed cells that repair and power recovery leave
+alone.
+
+Closing at 769 ps. Each path class takes back its deficit where it is
+cheapest, in this order:
+
+- Threshold. Repair takes SLVT where a path needs it, up to 25% of cells at
+  each level. The power recovery's setup floors are set again for the new
+  period from the correlation of the flow's routed timing with sign-off's.
+- Sizing. Repair sizes the cells of failing paths. The tile's outline is
+  fixed and its utilization held to 57% to 58%, so synthesis maps the tile
+  for 833 ps (``TILE_SYNTH_PERIOD``) and leaves the last 64 ps to
+  threshold, which costs no area. Mapped for 769 ps the routed tile held
+  3,294 um2 (59.2%), for 800 ps 3,213 to 3,235 um2, and for 833 ps 3,200
+  to 3,244 um2 over six builds (run 036).
+- Placement of the lane stages, and the clock arrival by plan (useful skew
+  placed by the clock scripts), where a path report shows that the
+  registers' places or arrivals set the path. At the top the port and
+  launch registers' arrival against the mean and the tiles' pins is set by
+  the clock plan, which also sets the hold padding of those paths.
+- RTL restructuring inside the existing stages, last, where a path report
+  names the logic. The lane's worst path is L3, the carry-save pair, the
+  33-bit add and the leading-zero count in one stage. A leading-zero count
+  that anticipates the add would take it off that path. Any RTL change comes
+  with its path report, equivalence on the changed modules and the locked
+  testbench passing unchanged.
+
+Hold gets no easier. SLVT cells and upsized drivers are faster at FF too,
+so hold at FF is judged on every routed layout at both levels and flat,
+with a floor of +5 ps.
 
 Clock. Insertion delay at most 600 ps and skew at most 100 ps over every
 register of both levels, measured flat: 200 ps inside the tile, from its clock
@@ -751,8 +835,9 @@ IR drop. Static drop is at most 3% of each rail, shared as 1% inside the tile
 and 2% in the top, because the two levels' drops add.
 
 Threshold voltage. SLVT is at most 25% of cells at each level, the product's
-leakage budget, and from release 1.3 no higher than release 1.2's share
-(15.0% tile, 3.0% top). Synthesis maps to LVT and SLVT, LVT first, so flops,
+leakage budget. Releases 1.3 to 1.5 also held it under release 1.2's share
+(15.0% tile, 3.0% top); the 1.3 GHz grade takes SLVT up to the 25% ceiling
+where its paths need it. Synthesis maps to LVT and SLVT, LVT first, so flops,
 clock buffers, clock gates and taps start as LVT. After global routing a
 power recovery step moves logic cells and registers whose paths have slack
 above a floor one threshold up (SLVT to LVT, LVT to RVT), and logic cells one
@@ -766,9 +851,10 @@ tile pads hold again to its margin of 10 ps afterwards, and both levels
 repair hold on the routed layout with extracted wires. Clock buffers and clock gates keep their cells,
 since the trees are balanced as built.
 
-Power. The unit draws at most 231.0 mW at TT on the workload
-(``test=workload`` at the 1.2 GHz period, parasitics extracted by
-sign-off), 5% below release 1.2's 243.2 mW. The chip carries 512 units, so a
+Power. The unit draws at most 231.0 mW at TT on the workload at the 1.2
+GHz grade (``test=workload``, parasitics extracted by sign-off), 5% below
+release 1.2's 243.2 mW, or 192.5 pJ a cycle. At the same energy a cycle the
+1.3 GHz grade may draw 250.2 mW. The chip carries 512 units, so a
 milliwatt of the unit is half a watt of the chip. Sixteen tiles draw over 90%
 of it, and in a tile the registers of the lane stages, clocked on nearly
 every cycle of the workload, and the clock tree take most.

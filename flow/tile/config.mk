@@ -45,8 +45,11 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/global_place_post.tcl
 
 # PORT BUFFERS
 # The side load of each pass-through hangs on one tap buffer at the centre
-# of its loads (flow/tile/port_buffers.tcl).
+# of its loads, and both its port buffers are a fixed BUFx6f in SLVT
+# (flow/tile/port_buffers.tcl).
 export TILE_PORT_TAP_CELL = BUFx2_ASAP7_75t_L
+export TILE_PORT_THROUGH_CELL = BUFx6f_ASAP7_75t_SL
+export TILE_FEEDTHROUGH_MARGIN = 10
 
 # SPARE CELLS
 # Placed and fixed ahead of global placement (flow/spares.tcl), in LVT.

@@ -91,6 +91,7 @@ utl::info FLW 931 "Buffered $inserted bare pass-throughs and moved $moved port b
 # along the first (6% more wire, 0.2 mW more a tile). The pin net and the
 # wire are dont_touch, so repair can size these cells but adds none there.
 set tap_master [$db findMaster $::env(TILE_PORT_TAP_CELL)]
+set through_master [$db findMaster $::env(TILE_PORT_THROUGH_CELL)]
 set tapped 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
@@ -123,6 +124,17 @@ foreach bterm [$block getBTerms] {
     if {[llength $exits] != 1} {
         continue
     }
+
+    # Both buffers of a pass-through are one fixed cell. Left to repair and
+    # power recovery, entries came out as small as BUFx4f and exits as
+    # BUFx3, which left the slowest pass-throughs 3.5 ps inside sign-off's
+    # 82 ps bound, under its floor, since the flow reads them some 10 ps
+    # faster. The wire between them already runs on M6.
+    foreach buffer [list $entry [lindex $exits 0]] {
+        $buffer swapMaster $through_master
+        $buffer setDoNotTouch 1
+    }
+
     if {[llength $side]} {
         set stem [string map {[ _ ] {}} [$bterm getName]]
         set tap [odb::dbInst_create $block $tap_master ${stem}_tap_buffer]

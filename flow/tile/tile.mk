@@ -52,13 +52,19 @@ tile_timed = start=$$(date +%s); $(2); status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TILE_TIMES); exit $$status
 
 # SYNTHESIS
-# TILE_SYNTH_PERIOD, when set, maps the tile for a core period of its own
-# (ps) in place of the speed grade's.
+# Synthesis maps the tile for 833 ps, and threshold swaps in repair close
+# the 1.3 GHz grade. Mapped for 769 ps or 800 ps, the routed tile came out
+# 40 to 90 um2 larger, out of its utilization window, and no faster (run
+# 036). An empty TILE_SYNTH_PERIOD maps for the speed grade.
 TILE_SYNTH_EFFORT := high
-TILE_SYNTH_PERIOD ?=
-$(eval $(call tile_stamp,synth,$(TILE_RTL) $(TILE_SDC_FILES) $(SYNTH_SCRIPT) tools/flow.mk,$(TILE_SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT) $(TILE_SYNTH_PERIOD)))
+TILE_SYNTH_PERIOD ?= 833
+ifndef TILE_SYNTH_LEAK_PRICE
+TILE_SYNTH_LEAK_PRICE := $(SYNTH_LEAK_PRICE)
+endif
+$(eval $(call tile_stamp,synth,$(TILE_RTL) $(TILE_SDC_FILES) $(SYNTH_SCRIPT) tools/flow.mk,$(TILE_SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT) $(TILE_SYNTH_PERIOD) $(TILE_SYNTH_LEAK_PRICE)))
 
 $(TILE_NETLIST): private SYNTH_EFFORT = $(TILE_SYNTH_EFFORT)
+$(TILE_NETLIST): private SYNTH_LEAK_PRICE = $(TILE_SYNTH_LEAK_PRICE)
 ifneq ($(TILE_SYNTH_PERIOD),)
 $(TILE_NETLIST): export MXU_CORE_PERIOD = $(TILE_SYNTH_PERIOD)
 endif
