@@ -7,6 +7,7 @@ import sys
 
 SLVT_LIMIT_PCT = 25.0
 RAIL_LIMIT_PCT = 3.0
+CYCLE_ENERGY_PJ = 231.0 * 0.833  # the unit's ceiling at the 1.2 GHz grade, kept at every grade
 
 
 def cell_counts(def_path):
@@ -44,10 +45,21 @@ def ir_drop(report_path):
     return figures["ir_drop_pct"], report.get("verdict")
 
 
+def unit_power(report_path):
+    with open(report_path) as handle:
+        figures = json.load(handle).get("figures", {})
+    for name in ("power_mw", "period_ns"):
+        if name not in figures:
+            raise ValueError(f"{report_path}: no {name} figure")
+    return figures["power_mw"], figures["period_ns"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", nargs=3, metavar=("NAME", "DEF", "REPORT"),
                         required=True, help="a level's routed DEF and its whole sign-off report.json")
+    parser.add_argument("--power", metavar="REPORT", required=True,
+                        help="the top's whole sign-off report.json, for the unit's power at its period")
     args = parser.parse_args()
 
     failures = 0
@@ -71,6 +83,16 @@ def main():
     state = "pass" if total_drop <= RAIL_LIMIT_PCT and failures == 0 else "FAIL"
     failures += total_drop > RAIL_LIMIT_PCT
     print(f"{state} IR drop of the levels together {total_drop:.2f}% (at most {RAIL_LIMIT_PCT}% per rail)")
+
+    try:
+        power, period = unit_power(args.power)
+        limit = CYCLE_ENERGY_PJ / period
+        state = "pass" if power <= limit else "FAIL"
+        print(f"{state} unit power at TT {power:.2f} mW at {period * 1000:.0f} ps (at most {limit:.1f} mW)")
+    except (OSError, ValueError) as error:
+        state = "FAIL"
+        print(f"FAIL unit power: {error}")
+    failures += state == "FAIL"
     print("TARGETS PASS" if failures == 0 else f"TARGETS FAIL: {failures}")
     return 0 if failures == 0 else 1
 
