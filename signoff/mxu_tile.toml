@@ -1,6 +1,12 @@
 include = "signoff/mxu_tile.limits.toml"
 design = "designs/mxu_tile.json"
 
+# The power workload runs at the speed grade's period, since sign-off
+# times the workload's power at the constraints' period. The 1.2 GHz
+# grade's run passes -D bench_period=0.833.
+[vars]
+bench_period = "0.769"
+
 [files]
 synth = "build/mxu_tile/synth/mxu_tile.v"
 def = "build/mxu_tile/mxu_tile_final.def"
@@ -27,7 +33,7 @@ stage = "layout"
 reason = "spare registers feed only the scan chains, and with their clock gates held open they load their tied D and compare as constants"
 
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=$bench_period"
 
 # Port budgets at the 1.3 GHz grade (769 ps): scan ports at half the period,
 # T0 inputs by 461 ps and the drain register to its pin within 215 ps, as the
