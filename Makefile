@@ -62,12 +62,16 @@ ci-lane:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the whole sign-off run of the tile and
-# then of the top, and the project's own checks across the hierarchy.
+# then of the top, and the project's own checks across the hierarchy. The
+# flat checks read sign-off's netlists and parasitics of both levels. The
+# flow's own extraction, one for both corners, reads the tile's lane paths
+# some 10 ps slower (run 035).
 signoff:
 	$(MAKE) tile-signoff tile-handoff
 	$(MAKE) top-final
 	$(MAKE) top-signoff
-	$(MAKE) tile-check tile-check-final top-check flat-timing flat-stall-report clock-report scan-shift four-state targets \
+	$(MAKE) CHECK_TILE_SIGNOFF=build/signoff/mxu_tile CHECK_TOP_SIGNOFF=build/signoff/mxu_top \
+		tile-check tile-check-final top-check flat-timing flat-stall-report clock-report scan-shift four-state targets \
 		spares-check spare-trial route-counts power-breakdown
 
 # POWER BREAKDOWN
@@ -82,7 +86,8 @@ power-breakdown:
 targets:
 	$(PYTHON) checks/targets.py \
 		--level mxu_tile build/mxu_tile/mxu_tile_final.def build/signoff/mxu_tile/report.json \
-		--level mxu_top build/mxu_top/mxu_top_final.def build/signoff/mxu_top/report.json
+		--level mxu_top build/mxu_top/mxu_top_final.def build/signoff/mxu_top/report.json \
+		--power build/signoff/mxu_top/report.json
 
 # ROUTE COUNTS
 # Each routing stage's detailed-routing passes and the violation count that
