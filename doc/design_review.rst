@@ -6,10 +6,12 @@ requirements and the plan, and again later from a reading of the plan and the
 requirements. Findings R14 to R18 were found after release 1.1, from the case
 of a receiver reset alone while the core runs on, R19 to R21 while the
 power recovery of release 1.3 was planned, R22 to R25 while the area
-recovery of release 1.4 was planned, and R26 to R37 when the plan of
+recovery of release 1.4 was planned, R26 to R37 when the plan of
 release 1.5 (the tile's outline sized again and the top laid out anew) was
 read by a fresh reviewer who had only the requirements and the changed
-plan. Each finding below was shown
+plan, and R38 to R50 when the plan of release 1.6 (the 1.3 GHz grade in
+release 1.5's outlines) was read in the same way, R49 and R50 coming from
+its runs. Each finding below was shown
 by a concrete case. The table gives the case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs. The run ``test=credit_cap,consumer_reset,revision`` runs its
@@ -432,3 +434,115 @@ alone with ``+test=NAME``.
        flat checks and the hand-off's flat session, and the hand-off fails
        on an infinite or over-limit flat clock figure.
      - Run 031 and the hand-off of the release run (run 034).
+   * - R38
+     - The tile's window of 57% to 58% leaves 38 um2 above release 1.5's
+       3,187.6 um2, and a tile mapped for 769 ps routed at 3,294 um2
+       (59.2%). Sizing and hold buffers for a 64 ps shorter period have no
+       area budget in the plan.
+     - high
+     - Synthesis maps the tile for 833 ps and repair closes 769 ps by
+       threshold, which costs no area. The routed tile's area is read by
+       origin on every build that decides something.
+     - Run 036 (ten builds, 57.4% to 59.2%), the floorplan check and
+       ``make tile-area`` in the release run.
+   * - R39
+     - On one layout the 833 ps figure is (P(769) - L) x 769/833 + L, so
+       with leakage L above a quarter of a milliwatt a unit at 250.2 mW
+       at 769 ps misses 231.0 mW at 833 ps, and SLVT raises L.
+     - moderate
+     - Both grades are measured on the same layouts, each against its own
+       ceiling, with leakage and switching apart in the power breakdown.
+     - The release run (769 ps) and the 1.2 GHz run with its own output
+       folder.
+   * - R40
+     - The supply current rises by 833/769 at the same energy a cycle, and
+       the IR drop with it. A check on the 1.2 GHz power reads about 8%
+       low.
+     - moderate
+     - Sign-off's IR check takes the workload's power at the constraints'
+       period, which is 769 ps in the release run.
+     - IR split of the release run, against 1%, 2% and 3%.
+   * - R41
+     - One repair margin a level cannot follow a correlation whose sign
+       changes by class. The flow reads the tile's lane paths 10 ps slower
+       than sign-off and its pass-throughs up to 10 ps faster.
+     - moderate
+     - The pass-throughs get their own flow margin of 10 ps and fixed port
+       buffers, and the flat checks read sign-off's parasitics, so the
+       lanes are not repaired to the flow's pessimism.
+     - Runs 035 and 036, the release run.
+   * - R42
+     - The top's launch bound adds the tile model's setup at the pin, so it
+       passes launches longer than the share, and the three channels
+       between tiles have no budget of their own.
+     - moderate
+     - The shares are a split of the T0 arrival, which the stall report
+       times in flat at every tile pin, with the channels in it. The
+       launch share is 200 ps, since the top met 215 ps with 43.9 ps to
+       spare.
+     - Stall report of the release run at SS and FF.
+   * - R43
+     - A launch register moved by the clock plan moves the flat T0 arrival
+       and the T0 hold at FF, which neither level's constraints see.
+     - moderate
+     - The stall report times the T0 arrival and hold in flat with the
+       clock plan applied.
+     - Stall report of the release run at SS and FF.
+   * - R44
+     - The tile's constraints default to the flow's mode, so a session
+       without SIGNOFF_MODE would take the flow's shortened feedthrough
+       bound.
+     - low
+     - The shortening is taken only where TILE_FEEDTHROUGH_MARGIN is set,
+       which only the flow's configuration does, so views, hand-off and
+       sign-off read the budget itself.
+     - The effective constraints of the release run's tile sign-off.
+   * - R45
+     - The grade override was read unchecked, so a period in ns (0.769)
+       gave a T0 arrival of 0 and a negative feedthrough budget.
+     - low
+     - The grade stops a run on a period that is not a whole number of ps
+       from 500 to 2000, and every sign-off report gives the period it
+       timed.
+     - Seen to stop on 0.769 and 99999. The 1.2 GHz run (period 0.833 ns
+       in its figures).
+   * - R46
+     - The scan enable's trunk still spans the die with the worst slew of
+       the top (279 ps of 320 ps in release 1.5).
+     - moderate
+     - No net of the tree spans more than a quadrant of the die.
+     - Run 037, scan shift on all 21 chains in the release run.
+   * - R47
+     - Fewer hold buffers at the top shrink the denominators of the spare
+       share (2% ceiling) and of the SLVT share.
+     - low
+     - Both shares are checked on the final routed cell counts.
+     - Spare check and targets of the release run.
+   * - R48
+     - Useful skew in the accumulation loop cannot change the loop's sum
+       of slacks, costs hold on the stage tags and time on the advance to
+       the stage gates, and a leading-zero count that anticipates the add
+       changes what the L3 register holds, so a register-matched
+       equivalence check would fail.
+     - moderate
+     - Neither is used. The lane stages close by threshold alone, with no
+       skew and no RTL change.
+     - Run 036 and the release run (lane setup by stage).
+   * - R49
+     - Sign-off's reference register sits 5 to 6 ps above the mean clock
+       arrival that the tile's feedthrough bound adds, and the flow reads
+       the pass-throughs 10 to 12 ps faster than sign-off, so repair left
+       them at +3.5 ps against an 82 ps bound.
+     - moderate
+     - Both port buffers of each pass-through are a fixed BUFx6f, the
+       flow's bound is 10 ps shorter, and the feedthrough budget is 87 ps.
+     - Run 036 (builds 4 to 10).
+   * - R50
+     - The flat checks read the flow's extraction, one for both corners,
+       which reads the tile's lane paths 11.5 ps slower than sign-off's.
+       At 769 ps that would ask the lanes for 10 ps more than sign-off
+       needs, which the tile's area window cannot pay.
+     - moderate
+     - The flat checks of ``make signoff`` read sign-off's netlists and
+       parasitics of both levels.
+     - Runs 035 and 038, and the flat checks of the release run.
