@@ -10,8 +10,8 @@ HANDOFF_RUN ?=
 # The manifest marks each view as changed or not against the content
 # checksums of this release's hand-off. handoff-check writes those of the
 # new hand-off to $(HANDOFF_WORK)/content.txt, for the next release.
-HANDOFF_PREVIOUS ?= runs/031-handoff-content.txt
-HANDOFF_PREVIOUS_NAME ?= release 1.4
+HANDOFF_PREVIOUS ?= runs/034-handoff-content.txt
+HANDOFF_PREVIOUS_NAME ?= release 1.5
 
 # The plain sessions read the kit's stock clock gate models, which the
 # sign-off run reads with one timing condition removed, and may take
