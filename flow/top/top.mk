@@ -244,6 +244,23 @@ top-signoff: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP).gds
 top-check: $(TOP_BUILD)/$(TOP)_placed.def
 	python3 flow/check_top_floorplan.py --def $< $(foreach lef,$(TOP_LEFS),--lef $(lef)) --config $(TOP_CONFIG)
 
+# HOLD BUFFER CENSUS
+# The routed top's hold buffers by the class of path they pad, with the
+# clock difference each class pads, at FF on the flow's extracted wires
+# unless TOP_CENSUS_SPEF names sign-off's.
+.PHONY: top-hold-census
+TOP_CENSUS := $(TOP_BUILD)/hold_census
+TOP_CENSUS_SPEF ?= $(TOP_FINAL_RESULTS)/6_final.spef
+
+top-hold-census: private THREADS = $(TOP_THREADS)
+top-hold-census: $(TOP_BUILD)/$(TOP)_final.def checks/hold_census.tcl
+	@mkdir -p $(TOP_CENSUS)
+	@$(call pnr_script,checks/hold_census.tcl,$(TOP_CENSUS)/census.log,\
+		CENSUS_LIBS='$(strip $(call asap7_libs,FF,LVT RVT SLVT) $(TOP_TILE_FAST))' \
+		CENSUS_TILE_VIEW=$(TOP_TILE_FAST) CENSUS_DB=$(TOP_FINAL_RESULTS)/6_final.odb CENSUS_SPEF=$(TOP_CENSUS_SPEF) CENSUS_SDC=$(TOP_SDC) \
+		CENSUS_LIST=$(TOP_CENSUS)/buffers.txt CENSUS_REPORT=$(TOP_CENSUS)/census.txt)
+	@cat $(TOP_CENSUS)/census.txt
+
 # PICTURE
 top-image: doc/images/$(TOP)_placed.png
 
