@@ -28,4 +28,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_output_delay {*}$port_reference -min [expr {-$offset}] $core_outputs
     puts [format "Port hold: reference %s at %.1f ps at %s, mean %.1f ps; minimum port delays %+.1f ps (inputs)" \
         [get_full_name $port_reference_pin] $at_reference $corner $mean $offset]
+
+    # The input port registers get more hold uncertainty, because sign-off
+    # reads the port paths some 6 ps under what the routed repair reads. The
+    # routed repair's session times the clock on its own extraction at about
+    # half the latency of the final extraction (a mean arrival at FF of
+    # 145 ps against 292 ps), and the port paths, launched from the
+    # reference with no common-path credit, feel that most.
+    set_clock_uncertainty -hold [expr {8 + $::env(TOP_PORT_HOLD_EXTRA)}] \
+        [get_pins -hierarchical {*.port_data*/CLK *.port_valid*/CLK u_sequencer.credit_port*/CLK}]
 }

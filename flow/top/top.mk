@@ -43,7 +43,8 @@ TOP_DONT_USE := $(TOP_DONT_USE_COMMON) ICG* *xp*_ASAP7*
 
 TOP_RTL := $(sort $(wildcard rtl/*.v))
 TOP_LEFS := $(SYNTH_LEFS) $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_TILE_LEF)
-TOP_STAGE_VARS = TOP_SLOW_LIBS='$(strip $(call asap7_libs,SS,LVT RVT SLVT) $(TOP_TILE_SLOW))' \
+TOP_PORT_HOLD_EXTRA := $(shell awk '/^export TOP_PORT_HOLD_EXTRA/ {print $$4}' $(TOP_CONFIG))
+TOP_STAGE_VARS = TOP_PORT_HOLD_EXTRA=$(TOP_PORT_HOLD_EXTRA) TOP_SLOW_LIBS='$(strip $(call asap7_libs,SS,LVT RVT SLVT) $(TOP_TILE_SLOW))' \
 	TOP_FAST_LIBS='$(strip $(call asap7_libs,FF,LVT RVT SLVT) $(TOP_TILE_FAST))' \
 	TOP_SET_RC=$(ASAP7_DIR)/setRC.tcl
 
