@@ -80,8 +80,8 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 # SCAN ENABLE
 # A BUFx4 drives at most 24 enable pins within 30 um, and a BUFx12f at most
 # 24 buffer inputs within 150 um, a span that doubles at each trunk level
-# (flow/top/scan_enable.tcl). Spans add the x and y extents, in um. The
-# tree's worst slew at SS is 279 ps, at the far end of the last trunk level.
+# of a quadrant (flow/top/scan_enable.tcl). Spans add the x and y extents,
+# in um. No net of the tree spans more than a quadrant of the die.
 export TOP_SCAN_ENABLE_LEAF_CELL = BUFx4_ASAP7_75t_L
 export TOP_SCAN_ENABLE_GROUP_CELL = BUFx12f_ASAP7_75t_L
 export TOP_SCAN_ENABLE_LEAVES = 24

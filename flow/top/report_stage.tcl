@@ -87,6 +87,47 @@ puts $report "plain_flops $plain_flops"
 puts $report "clock_gates $clock_gates"
 puts $report "taps $taps"
 puts $report "slvt_pct [format %.1f [expr {100.0 * $slvt_count / $cell_count}]]"
+puts $report "hold_buffers [llength [get_cells -quiet -filter {full_name =~ hold*} *]]"
+
+# SCAN ENABLE TREE
+# Worst slew at a pin of the tree and its widest net, by the pins' extent
+set scan_slew 0.0
+set scan_widest {0 0}
+foreach net [$block getNets] {
+    if {[$net getName] ne "scan_en" && ![string match scan_enable_*_net [$net getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        set box [$term getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$term isInputSignal]} {
+            set pin [sta::db_to_sta_pin $term]
+            foreach edge {rise fall} {
+                set slew [get_property $pin slew_max_$edge]
+                if {$slew ne "" && $slew > $scan_slew} {
+                    set scan_slew $slew
+                    set scan_slew_pin [get_full_name $pin]
+                }
+            }
+        }
+    }
+    foreach term [$net getBTerms] {
+        set box [$term getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($micron)}]
+    set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+    if {$dx + $dy > [tcl::mathop::+ {*}$scan_widest]} {
+        set scan_widest [list $dx $dy]
+        set scan_widest_net [$net getName]
+    }
+}
+puts $report [format "scan_enable_slew_ps %.1f at %s" $scan_slew $scan_slew_pin]
+puts $report [format "scan_enable_widest_um %.1f x %.1f (%s)" {*}$scan_widest $scan_widest_net]
 if {[info exists ::env(TOP_CLOCKS)]} {
     source [file join [file dirname [info script]] clock_report.tcl]
 }

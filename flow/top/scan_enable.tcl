@@ -7,9 +7,9 @@
 # TOP_SCAN_ENABLE_LEAF_SPAN um, each driven by a leaf buffer at its centre.
 # The leaf buffers of a group hang on group drivers of at most as many
 # inputs within TOP_SCAN_ENABLE_GROUP_SPAN um, and the group drivers and the
-# tiles' pins on a trunk of the same cell, split the same way until one
-# buffer is left for the port. Every net of the tree and its buffers are
-# dont_touch, so repair and the power recovery keep the planned cells.
+# tiles' pins on a trunk of the same cell in each quadrant of the die (see
+# TRUNK). Every net of the tree and its buffers are dont_touch, so repair
+# and the power recovery keep the planned cells.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -147,30 +147,80 @@ dict for {group members} $groups {
     }
 }
 
-# Trunk levels up to a single buffer at the port. The span doubles at each
-# step, so that the levels end.
-set level 0
+# TRUNK
+# Each quadrant of the die gets trunk levels of its own, whose span doubles
+# at each level as before, up to one buffer for the quadrant. A quadrant
+# driver just inside the quadrant's corner at the die centre takes that
+# buffer, a centre buffer the four drivers, and a root buffer beside the
+# port the centre, so that no net of the tree spans more than a quadrant.
+# One trunk level over the whole die had the top's worst slew at SS (313 ps
+# against 320 ps at 769 ps). A quadrant driver that took a quadrant's group
+# drivers and tile pins directly ran its net over 600 um of thin metal and
+# reached 1,075 ps.
+proc enable_buffer_at {master name input items x y} {
+    set inst [enable_buffer $master $name $input $items]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+    return $inst
+}
+
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set quadrants [dict create sw {} se {} nw {} ne {}]
+foreach item $trunk_loads {
+    lassign $item x y
+    dict lappend quadrants [expr {$y < $middle_y ? "s" : "n"}][expr {$x < $middle_x ? "w" : "e"}] $item
+}
+
 set trunk_count 0
-set span $group_span
-while {[llength $trunk_loads] > 1} {
-    set parts [split_by_place $trunk_loads $fanout $span]
-    set span [expr {2 * $span}]
-    if {[llength $parts] == [llength $trunk_loads]} {
+set levels 0
+set quadrant_drivers {}
+set inset [expr {5 * $dbu}]
+dict for {quadrant items} $quadrants {
+    if {![llength $items]} {
         continue
     }
-    set next {}
-    set index 0
-    foreach part $parts {
-        set driver [enable_buffer $group_master scan_enable_trunk_${level}_$index $root $part]
-        lappend planned $driver
-        set input [$driver findITerm A]
-        lappend next [list {*}[term_place $input] $input]
-        incr index
-        incr trunk_count
+    set level 0
+    set span $group_span
+    while {[llength $items] > 1} {
+        set parts [split_by_place $items $fanout $span]
+        set span [expr {2 * $span}]
+        if {[llength $parts] == [llength $items]} {
+            continue
+        }
+        set next {}
+        set index 0
+        foreach part $parts {
+            set driver [enable_buffer $group_master scan_enable_trunk_${quadrant}_${level}_$index $root $part]
+            lappend planned $driver
+            set input [$driver findITerm A]
+            lappend next [list {*}[term_place $input] $input]
+            incr index
+            incr trunk_count
+        }
+        set items $next
+        incr level
     }
-    set trunk_loads $next
-    incr level
+    set levels [expr {max($levels, $level)}]
+
+    set x [expr {[string index $quadrant 1] eq "w" ? $middle_x - $inset : $middle_x + $inset}]
+    set y [expr {[string index $quadrant 0] eq "s" ? $middle_y - $inset : $middle_y + $inset}]
+    set driver [enable_buffer_at $group_master scan_enable_quadrant_$quadrant $root $items $x $y]
+    lappend planned $driver
+    set input [$driver findITerm A]
+    lappend quadrant_drivers [list {*}[term_place $input] $input]
+    incr trunk_count
 }
+
+set centre [enable_buffer_at $group_master scan_enable_centre $root $quadrant_drivers $middle_x $middle_y]
+set port_box [$port getBBox]
+set core [$block getCoreArea]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_y [expr {[$core yMin] + [$group_master getHeight]}]
+set input [$centre findITerm A]
+set root_buffer [enable_buffer_at $group_master scan_enable_root $root [list [list {*}[term_place $input] $input]] $root_x $root_y]
+lappend planned $centre $root_buffer
+incr trunk_count 2
 
 foreach inst $planned {
     $inst setDoNotTouch 1
@@ -178,4 +228,25 @@ foreach inst $planned {
 }
 $root setDoNotTouch 1
 global_connect
-utl::info FLW 961 "Scan enable: [llength $loads] pins under $leaf_count leaf buffers, $group_count group drivers and $trunk_count trunk buffers in $level levels."
+
+# Largest net of the tree, by its pins' extent along x and along y
+proc net_extent {net} {
+    set boxes [lmap term [$net getITerms] {$term getBBox}]
+    lappend boxes {*}[lmap term [$net getBTerms] {$term getBBox}]
+    set xs {}
+    set ys {}
+    foreach box $boxes {
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set widest {0 0}
+foreach net [concat $root [lmap inst $planned {[$inst findITerm Y] getNet}]] {
+    lassign [net_extent $net] dx dy
+    if {$dx + $dy > [tcl::mathop::+ {*}$widest]} {
+        set widest [list $dx $dy]
+    }
+}
+utl::info FLW 961 [format "Scan enable: %d pins under %d leaf buffers, %d group drivers and %d trunk buffers, up to %d levels in a quadrant; widest net %.1f by %.1f um." \
+    [llength $loads] $leaf_count $group_count $trunk_count $levels [expr {[lindex $widest 0] / double($dbu)}] [expr {[lindex $widest 1] / double($dbu)}]]
