@@ -8,19 +8,19 @@ mxu_tile,bench_small_k16_block_cycles,32
 mxu_tile,bench_small_k24_block_cycles,32
 mxu_tile,bench_small_k8_block_cycles,32
 mxu_tile,bench_stall_pct,28
-mxu_tile,cell_area_um2,3163.38
+mxu_tile,cell_area_um2,3193.98
 mxu_tile,core_area_um2,5561.28
 mxu_tile,die_area_um2,5888.1
 mxu_tile,excepted_endpoints,942
 mxu_tile,exceptions,5
-mxu_tile,hold_slack_ns,0.010227
-mxu_tile,max_delays_ns,1.45968
-mxu_tile,period_ns,0.833
-mxu_tile,power_mw,12.1033
-mxu_tile,setup_slack_ns,0.006039
-mxu_tile,synth_cells,19665
+mxu_tile,hold_slack_ns,0.01083
+mxu_tile,max_delays_ns,1.38522
+mxu_tile,period_ns,0.769
+mxu_tile,power_mw,13.3227
+mxu_tile,setup_slack_ns,0.00851
+mxu_tile,synth_cells,19553
 mxu_tile,timed_endpoints,17244
-mxu_tile,wire_length_um,124001
+mxu_tile,wire_length_um,125469
 mxu_top,bench_block_cycles,128
 mxu_top,bench_cycles,1066
 mxu_top,bench_gap_a_drain_cycles,41
