@@ -98,13 +98,11 @@ export SETUP_SLACK_MARGIN = 0
 # top. The ports' minimum delays count from the FF mean, as sign-off's do
 # (flow/top/port_reference.tcl). With a margin of 12 ps the routed repair
 # read +11.9 ps and sign-off +10.4 ps at a B port register in release 1.5.
-# With the port registers clocked early, the port paths are padded no
-# further than the margin, and sign-off read them 6 to 7 ps under what the
-# routed repair read (+5.3 ps at b_data[463] against +12 ps), so the input
-# port registers carry TOP_PORT_HOLD_EXTRA ps more hold uncertainty in the
-# flow (flow/top/port_reference.tcl).
+# At 769 ps sign-off read the B ports 9 ps under the margin, so the flow
+# counts the stream and credit inputs' minimum delays TOP_PORT_HOLD_EXTRA ps
+# earlier (flow/top/port_reference.tcl).
 export HOLD_SLACK_MARGIN = 12
-export TOP_PORT_HOLD_EXTRA = 2
+export TOP_PORT_HOLD_EXTRA = 6
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
@@ -113,13 +111,11 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 # clock_trunk.tcl builds the trunk, the H-tree to the tile clock pins and
 # a branch for each band of each strip, and hands the leaf nets to the tree
 # builder. cts_post.tcl delays each branch to the latest one, and the
-# input port registers to TOP_PORT_CLOCK_EARLY before the mean of the top's
-# registers at SS, each with a trim pad of one of TOP_CLOCK_TRIM_CELLS. It
-# then stitches the core scan chains again by clock leaf (scan_order.tcl),
-# reads the constraints again against the built tree, and only then
-# repairs timing. The flow has unset SDC_FILE by then, so the path goes
-# under a name of its own. At 24 ps sign-off's earliest port register
-# stood 30.3 ps before the mean at SS (at most 38.5). Times are in ps.
+# input port registers to TOP_PORT_CLOCK_EARLY before it, stitches the
+# core scan chains again by clock leaf (scan_order.tcl), reads the
+# constraints again against the built tree, and only then repairs timing.
+# The flow has unset SDC_FILE by then, so the path goes under a name of
+# its own. Times are in ps.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -129,8 +125,7 @@ export TOP_TILE_SLOW_VIEW = $(abspath $(TOP_TILE_VIEWS)/mxu_tile_ss.lib)
 export TOP_TILE_FAST_VIEW = $(abspath $(TOP_TILE_VIEWS)/mxu_tile_ff.lib)
 export TOP_CTS_MAX_SKEW = 30
 export TOP_CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
-export TOP_CLOCK_TRIM_CELLS = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
-export TOP_PORT_CLOCK_EARLY = 24
+export TOP_PORT_CLOCK_EARLY = 14
 
 # ROUTING
 # Repair after global routing keeps 10% of slew and load in hand for the

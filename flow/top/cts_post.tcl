@@ -117,38 +117,20 @@ proc root_pin {root} {
     [[ord::get_db_block] findInst [lindex $root 0]] findITerm [lindex $root 1]
 }
 
-# Take out the pad that drives a root
-proc remove_pad {root} {
-    set inst [[[[root_pin $root] getNet] getFirstOutput] getInst]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach term [$output getITerms] {
-        if {[$term isInputSignal]} {
-            $term disconnect
-            $term connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
-proc add_pad {cell name root} {
-    set block [ord::get_db_block]
-    set dbu [expr {double([$block getDbUnitsPerMicron])}]
-    set box [[$block findInst [lindex $root 0]] getBBox]
-    insert_buffer -buffer_cell $cell -load_pins [sta::db_to_sta_pin [root_pin $root]] \
-        -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
-        -buffer_name $name -net_name ${name}_net
-}
-
 proc pad_before {label roots members target} {
     global top_clock
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set step 0
     set pad 20.0
     while {$target - [latest $members] > $pad / 2 && $step < 32} {
         set index 0
         foreach root $roots {
-            add_pad $::env(TOP_CLOCK_PAD_CELL) clock_pad_[regsub -all {[^A-Za-z0-9]+} $label _]_${step}_$index $root
+            set box [[$block findInst [lindex $root 0]] getBBox]
+            set name clock_pad_[regsub -all {[^A-Za-z0-9]+} $label _]_${step}_$index
+            insert_buffer -buffer_cell $::env(TOP_CLOCK_PAD_CELL) -load_pins [sta::db_to_sta_pin [root_pin $root]] \
+                -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+                -buffer_name $name -net_name ${name}_net
             incr index
         }
         estimate_parasitics -placement
@@ -160,7 +142,17 @@ proc pad_before {label roots members target} {
         set pad [expr {[latest $members] - $before}]
         if {[latest $members] - $target > $target - $before} {
             foreach root $roots {
-                remove_pad $root
+                set inst [[[[root_pin $root] getNet] getFirstOutput] getInst]
+                set input [[$inst findITerm A] getNet]
+                set output [[$inst findITerm Y] getNet]
+                foreach term [$output getITerms] {
+                    if {[$term isInputSignal]} {
+                        $term disconnect
+                        $term connect $input
+                    }
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
             }
             estimate_parasitics -placement
             foreach member $members {
@@ -180,125 +172,19 @@ foreach branch $branches {
 }
 set target [latest $branches]
 
+# The input port registers are clocked ahead of the rest, which takes hold
+# padding off the port paths, whose minimum input delay is 0 ps from the
+# mean arrival. Sign-off keeps port registers within 5% of the period
+# (41.7 ps) of the mean. The target lies some 8 ps above the mean, and a
+# branch lands up to half a pad from its target with its leaves spread
+# about that, so an offset of 20 ps put 42 port registers 42.3 ps early at SS.
 foreach branch $branches {
+    set branch_target $target
     if {$branch in $top_clock(port_strips)} {
-        continue
+        set branch_target [expr {$target - $::env(TOP_PORT_CLOCK_EARLY)}]
     }
-    set count [pad_before $branch $roots($branch) [list $branch] $target]
-    puts [format "Clock branch %s: %d pad buffers, %.1f ps at SS, %.1f ps at FF against %.1f ps" $branch $count {*}$top_clock(latency,$branch) $target]
-}
-
-# PORT REGISTERS
-# The input port registers are clocked ahead of the top's other registers.
-# A port's minimum input delay is 0 ps from the mean arrival, so its data
-# launches at the reference register's early clock with no common-path
-# credit, some 29 ps before the port register's late clock at FF, and the
-# port paths carried two thirds of the hold buffers. The offset counts from
-# the mean of the top's own registers, as sign-off measures it. Counted from
-# the tiles' latency, 14 ps at SS left the port registers 3.5 ps before the
-# mean at FF on average, with the branches 33 ps apart, since a branch
-# lands up to half a pad from its target; a trim pad of the cell that lands
-# nearest now takes up the rest. Sign-off keeps every port register within
-# 5% of the period (38.5 ps) of the mean at every corner, and SS, with the
-# largest offsets, binds. Each ps taken off the port paths adds about half
-# a ps of padding on the port registers' paths into the entries.
-
-# Mean latency of the top's own registers, at SS and at FF, over the
-# branches given
-proc top_mean {branches} {
-    global top_clock
-    set count 0
-    set slow 0.0
-    set fast 0.0
-    foreach branch $branches {
-        set members [llength $top_clock(pins,$branch)]
-        lassign $top_clock(latency,$branch) branch_slow branch_fast
-        set slow [expr {$slow + $members * $branch_slow}]
-        set fast [expr {$fast + $members * $branch_fast}]
-        incr count $members
-    }
-    list [expr {$slow / $count}] [expr {$fast / $count}] $count
-}
-
-# Try each trim cell added before the roots, and in place of the last pad,
-# and keep whichever lands the branch nearest its target at SS.
-proc trim_error {branch target} {
-    estimate_parasitics -placement
-    expr {abs([lindex [branch_latency $branch] 0] - $target)}
-}
-
-proc add_pads {cell name roots} {
-    set index 0
-    foreach root $roots {
-        add_pad $cell ${name}_$index $root
-        incr index
-    }
-}
-
-proc remove_pads {roots} {
-    foreach root $roots {
-        remove_pad $root
-    }
-}
-
-proc trim_before {label roots branch target cells pads} {
-    global top_clock
-    set trim clock_pad_[regsub -all {[^A-Za-z0-9]+} $label _]_trim
-    set last clock_pad_[regsub -all {[^A-Za-z0-9]+} $label _]_[expr {$pads - 1}]
-    set best [list [trim_error $branch $target] keep ""]
-    foreach cell $cells {
-        add_pads $cell $trim $roots
-        set error [trim_error $branch $target]
-        remove_pads $roots
-        if {$error < [lindex $best 0]} {
-            set best [list $error add $cell]
-        }
-    }
-    if {$pads > 0} {
-        remove_pads $roots
-        foreach cell $cells {
-            add_pads $cell $trim $roots
-            set error [trim_error $branch $target]
-            remove_pads $roots
-            if {$error < [lindex $best 0]} {
-                set best [list $error replace $cell]
-            }
-        }
-        if {[lindex $best 1] ne "replace"} {
-            add_pads $::env(TOP_CLOCK_PAD_CELL) $last $roots
-        }
-    }
-    lassign $best - action cell
-    if {$action ne "keep"} {
-        add_pads $cell $trim $roots
-    }
-    estimate_parasitics -placement
-    set top_clock(latency,$branch) [branch_latency $branch]
-    return [expr {$action eq "keep" ? "none" : "$action $cell"}]
-}
-
-# The port registers move the mean too, so their target counts from the
-# mean of the other registers, scaled by the share of those.
-set other_branches {}
-foreach branch $branches {
-    if {$branch ni [concat tiles $top_clock(port_strips)]} {
-        lappend other_branches $branch
-    }
-}
-lassign [top_mean $other_branches] other_slow - other_count
-lassign [top_mean $top_clock(port_strips)] - - port_count
-set port_target [expr {$other_slow - $::env(TOP_PORT_CLOCK_EARLY) * ($other_count + $port_count) / double($other_count)}]
-foreach branch $top_clock(port_strips) {
-    set count [pad_before $branch $roots($branch) [list $branch] $port_target]
-    set trim [trim_before $branch $roots($branch) $branch $port_target $::env(TOP_CLOCK_TRIM_CELLS) $count]
-    puts [format "Clock branch %s: %d pad buffers, trim %s, %.1f ps at SS, %.1f ps at FF against %.1f ps" $branch $count \
-        $trim {*}$top_clock(latency,$branch) $port_target]
-}
-lassign [top_mean [concat $other_branches $top_clock(port_strips)]] mean_slow mean_fast
-puts [format "Clock mean of the top's registers: %.1f ps at SS, %.1f ps at FF" $mean_slow $mean_fast]
-foreach branch $top_clock(port_strips) {
-    lassign $top_clock(latency,$branch) slow fast
-    puts [format "Clock port branch %s: %+.1f ps at SS, %+.1f ps at FF from the mean" $branch [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}]]
+    set count [pad_before $branch $roots($branch) [list $branch] $branch_target]
+    puts [format "Clock branch %s: %d pad buffers, %.1f ps at SS, %.1f ps at FF against %.1f ps" $branch $count {*}$top_clock(latency,$branch) $branch_target]
 }
 detailed_placement
 

@@ -29,12 +29,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     puts [format "Port hold: reference %s at %.1f ps at %s, mean %.1f ps; minimum port delays %+.1f ps (inputs)" \
         [get_full_name $port_reference_pin] $at_reference $corner $mean $offset]
 
-    # The input port registers get more hold uncertainty, because sign-off
-    # reads the port paths some 6 ps under what the routed repair reads. The
-    # routed repair's session times the clock on its own extraction at about
-    # half the latency of the final extraction (a mean arrival at FF of
-    # 145 ps against 292 ps), and the port paths, launched from the
-    # reference with no common-path credit, feel that most.
-    set_clock_uncertainty -hold [expr {8 + $::env(TOP_PORT_HOLD_EXTRA)}] \
-        [get_pins -hierarchical {*.port_data*/CLK *.port_valid*/CLK u_sequencer.credit_port*/CLK}]
+    # The stream and credit inputs count TOP_PORT_HOLD_EXTRA ps earlier
+    # still. A port's data launches at the reference register's early clock
+    # with no common-path credit, so its hold takes the early and late
+    # derates over the whole clock latency (about 29 ps at FF). The routed
+    # repair's session times the clock on its own extraction at about half
+    # the latency of the final one (a mean arrival at FF of 145 ps against
+    # 292 ps), so only the repair after the tree pads the ports, on
+    # estimated wires, and sign-off read them up to 9 ps under the margin
+    # (+3.1 ps at b_data[75]).
+    set stream_inputs [get_ports {a_valid a_data[*] b_valid b_data[*] res_credit}]
+    set_input_delay {*}$port_reference -min [expr {$offset - $::env(TOP_PORT_HOLD_EXTRA)}] $stream_inputs
 }

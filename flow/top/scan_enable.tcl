@@ -212,7 +212,10 @@ dict for {quadrant items} $quadrants {
     incr trunk_count
 }
 
-set centre [enable_buffer_at $group_master scan_enable_centre $root $quadrant_drivers $middle_x $middle_y]
+# The centre buffer stands a little below the middle, so that the root net
+# from the south edge keeps clear of half the die's height (169.8 um of
+# 171.7 um at the middle).
+set centre [enable_buffer_at $group_master scan_enable_centre $root $quadrant_drivers $middle_x [expr {$middle_y - $inset}]]
 set port_box [$port getBBox]
 set core [$block getCoreArea]
 set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
