@@ -167,13 +167,14 @@ tile-stage-check: $(TILE_RESULTS)/3_place.odb flow/check_stage.tcl
 		STAGE_LIBS='$(strip $(call asap7_libs,SS,LVT SLVT RVT))' STAGE_DB=$< STAGE_SDC=$(TILE_SDC))
 	@tail -1 $(TILE_BUILD)/stage_check.log
 
-# The routed tile with its spares must fill 57% to 58% of its core. The
-# placed tile fills 0.5 to 0.7 points more (release 1.4: 55.2% placed,
-# 54.5% routed; release 1.5: 58.0% and 57.3%), since the power recovery
-# after global routing takes cells a size down, so placement is held to 57%
-# to 59%.
+# The routed tile with its spares must fill 57% to 58% of its core. Up to
+# release 1.5 the placed tile filled 0.5 to 0.7 points more, since the
+# power recovery after global routing takes cells a size down. At 769 ps
+# the repair after the tree and at global routing adds more than that
+# takes back, and the placed tile fills 1.5 points less (56.37% placed,
+# 57.87% routed, run 036), so placement is held to 55.5% to 57.5%.
 TILE_UTILIZATION_FINAL := 57.0 58.0
-TILE_UTILIZATION_PLACED := 57.0 59.0
+TILE_UTILIZATION_PLACED := 55.5 57.5
 
 .PHONY: tile-check-final
 tile-check: $(TILE_BUILD)/$(TILE)_placed.def
