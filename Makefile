@@ -77,10 +77,13 @@ signoff:
 # THE 1.2 GHZ GRADE
 # The signed-off layouts timed and powered at 833 ps, each level in a run
 # with its own output folder, and the unit's power held to its ceiling at
-# that period. The tile's views are the same for both grades, since their
-# arcs do not depend on the period.
+# that period. The IR drop is judged at 769 ps, where the current is
+# higher. The tile's views are the same for both grades, since their
+# arcs do not depend on the period. A run of part of the checks leaves the
+# tiles out of the top's power, since only a whole tile run can vouch for
+# the tile, so the targets add sixteen tiles of the tile's run at 833 ps.
 GRADE_833 := MXU_CORE_PERIOD=833 signoff run
-GRADE_833_CHECKS := --only timing,power,ir -D bench_period=0.833 -j $(THREADS)
+GRADE_833_CHECKS := --only timing,power -D bench_period=0.833 -j $(THREADS)
 
 .PHONY: signoff-833
 signoff-833:
@@ -88,14 +91,12 @@ signoff-833:
 	$(GRADE_833) signoff/mxu_tile.toml $(GRADE_833_CHECKS) --out build/signoff/mxu_tile-833 \
 		> build/checks/signoff_mxu_tile-833.log 2>&1 || { tail -20 build/checks/signoff_mxu_tile-833.log; false; }
 	tail -2 build/checks/signoff_mxu_tile-833.log
-	$(GRADE_833) signoff/mxu_top.toml $(GRADE_833_CHECKS) -D tile_run=build/signoff/mxu_tile-833 \
+	$(GRADE_833) signoff/mxu_top.toml $(GRADE_833_CHECKS) \
 		--out build/signoff/mxu_top-833 > build/checks/signoff_mxu_top-833.log 2>&1 \
 		|| { tail -20 build/checks/signoff_mxu_top-833.log; false; }
 	tail -2 build/checks/signoff_mxu_top-833.log
-	$(PYTHON) checks/targets.py \
-		--level mxu_tile build/mxu_tile/mxu_tile_final.def build/signoff/mxu_tile-833/report.json \
-		--level mxu_top build/mxu_top/mxu_top_final.def build/signoff/mxu_top-833/report.json \
-		--power build/signoff/mxu_top-833/report.json
+	$(PYTHON) checks/targets.py --power build/signoff/mxu_top-833/report.json \
+		--tile-power build/signoff/mxu_tile-833/report.json
 
 # POWER BREAKDOWN
 # Each level's power by class, function, threshold and drive, from its

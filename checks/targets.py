@@ -45,21 +45,41 @@ def ir_drop(report_path):
     return figures["ir_drop_pct"], report.get("verdict")
 
 
-def unit_power(report_path):
+def figures_of(report_path, names):
     with open(report_path) as handle:
         figures = json.load(handle).get("figures", {})
-    for name in ("power_mw", "period_ns"):
+    for name in names:
         if name not in figures:
             raise ValueError(f"{report_path}: no {name} figure")
-    return figures["power_mw"], figures["period_ns"]
+    return figures
+
+
+def unit_power(report_path, tile_report_path, tiles):
+    """The unit's power and period. A run of part of the checks leaves the
+    tiles' power out of the top's figure; it is then added from the tile's
+    own run, one copy for each tile, as a whole run adds it."""
+    figures = figures_of(report_path, ("power_mw", "period_ns"))
+    if figures.get("macro_power_mw"):
+        return figures["power_mw"], figures["period_ns"], ""
+    if not tile_report_path:
+        raise ValueError(f"{report_path}: the power holds no tile's power (macro_power_mw)")
+    tile = figures_of(tile_report_path, ("power_mw", "period_ns"))
+    if abs(tile["period_ns"] - figures["period_ns"]) > 1e-6:
+        raise ValueError(f"{tile_report_path}: the tile ran at {tile['period_ns']} ns, the top at {figures['period_ns']} ns")
+    power = figures["power_mw"] + tiles * tile["power_mw"]
+    note = f", the top's {figures['power_mw']:.2f} mW and {tiles} tiles of {tile['power_mw']:.3f} mW"
+    return power, figures["period_ns"], note
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", nargs=3, metavar=("NAME", "DEF", "REPORT"),
-                        required=True, help="a level's routed DEF and its whole sign-off report.json")
+                        default=[], help="a level's routed DEF and its whole sign-off report.json")
     parser.add_argument("--power", metavar="REPORT", required=True,
-                        help="the top's whole sign-off report.json, for the unit's power at its period")
+                        help="the top's sign-off report.json, for the unit's power at its period")
+    parser.add_argument("--tile-power", metavar="REPORT",
+                        help="the tile's sign-off report.json, for a top run that left the tiles' power out")
+    parser.add_argument("--tiles", type=int, default=16)
     args = parser.parse_args()
 
     failures = 0
@@ -80,15 +100,16 @@ def main():
         print(f"     {name}: static IR drop {drop:.2f}% (sign-off verdict {verdict})")
         total_drop += drop
 
-    state = "pass" if total_drop <= RAIL_LIMIT_PCT and failures == 0 else "FAIL"
-    failures += total_drop > RAIL_LIMIT_PCT
-    print(f"{state} IR drop of the levels together {total_drop:.2f}% (at most {RAIL_LIMIT_PCT}% per rail)")
+    if args.level:
+        state = "pass" if total_drop <= RAIL_LIMIT_PCT and failures == 0 else "FAIL"
+        failures += total_drop > RAIL_LIMIT_PCT
+        print(f"{state} IR drop of the levels together {total_drop:.2f}% (at most {RAIL_LIMIT_PCT}% per rail)")
 
     try:
-        power, period = unit_power(args.power)
+        power, period, note = unit_power(args.power, args.tile_power, args.tiles)
         limit = CYCLE_ENERGY_PJ / period
         state = "pass" if power <= limit else "FAIL"
-        print(f"{state} unit power at TT {power:.2f} mW at {period * 1000:.0f} ps (at most {limit:.1f} mW)")
+        print(f"{state} unit power at TT {power:.2f} mW at {period * 1000:.0f} ps (at most {limit:.1f} mW){note}")
     except (OSError, ValueError) as error:
         state = "FAIL"
         print(f"FAIL unit power: {error}")

@@ -3,14 +3,11 @@ design = "design.json"
 patience = 4
 
 # The routed tile's views; an early run before the tile is routed takes the
-# placed tile's views with -D tile_views=build/mxu_tile/views. The tile's
-# power comes from its own run; the 1.2 GHz grade's run names the tile's
-# run at that grade with -D tile_run=build/signoff/mxu_tile-833. The power
+# placed tile's views with -D tile_views=build/mxu_tile/views. The power
 # workload runs at the speed grade's period (bench_period, in ns), since
 # sign-off times the workload's power at the constraints' period.
 [vars]
 tile_views = "build/mxu_tile/views_final"
-tile_run = "build/signoff/mxu_tile"
 bench_period = "0.769"
 
 [files]
@@ -31,7 +28,6 @@ name = "mxu_tile"
 lef = "$tile_views/mxu_tile.lef"
 gds = "build/mxu_tile/mxu_tile.gds"
 lib = { slow = "$tile_views/mxu_tile_ss.lib", typical = "$tile_views/mxu_tile_tt.lib", fast = "$tile_views/mxu_tile_ff.lib" }
-report = "$tile_run/report.json"
 
 [[crossing]]
 scheme = "synchroniser"
