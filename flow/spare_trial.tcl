@@ -143,28 +143,85 @@ global_route -end_incremental
 # port nets near the die's edge that it took up on the way come out open
 # there (about 200 after the first pass), though no edit touched them; the
 # flow's own hold repair met the same and took those edits back. Each pass
-# therefore destroys the wires of every net that the check names and routes
-# them again, up to eight passes.
+# therefore destroys the wires of every net that the check names, and of
+# every signal net of the cells within 3 um of a violation, and routes them
+# again, up to twelve passes. With the named nets alone, the top of run 038
+# swung between 26 and 86 open port pins on M1 in the row along the north
+# edge for 20 passes.
+proc nets_near {text margin} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $text] {
+        lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
+            expr {round($value * $unit)}
+        }]
+    }
+    set found {}
+    foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$cell xMax] >= $x0 && [$cell xMin] <= $x1 && [$cell yMax] >= $y0 && [$cell yMin] <= $y1} {
+                foreach term [$inst getITerms] {
+                    set net [$term getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                        lappend found $net
+                    }
+                }
+                break
+            }
+        }
+    }
+    lsort -unique $found
+}
+
 set top_layer [lindex [split $::env(TRIAL_LAYERS) -] 1]
 set passes {}
-for {set pass 1} {$pass <= 8} {incr pass} {
+set passes_most 12
+set near 3.0
+for {set pass 1} {$pass <= $passes_most} {incr pass} {
     detailed_route -output_drc $::env(TRIAL_DRC) -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 0
     set file [open $::env(TRIAL_DRC)]
     set text [read $file]
     close $file
     set named [lsort -unique [regexp -all -inline {net:[^\s]+} $text]]
     lappend passes "[regexp -all -line {^violation type} $text] on [llength $named] nets"
-    if {[llength $named] == 0} {
+    if {[llength $named] == 0 || $pass == $passes_most} {
         break
     }
-    global_route -start_incremental
+    set nets [nets_near $text $near]
     foreach name $named {
         set net [$block findNet [string range $name 4 end]]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    global_route -start_incremental
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
+}
+
+# A change that the passes do not close is routed again whole: every
+# signal net loses its wires and the router starts from the guides. The
+# base layers stay as they are, so the change is still metal-only.
+if {[llength $named] != 0} {
+    global_route -start_incremental
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(TRIAL_DRC) -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 0
+    set file [open $::env(TRIAL_DRC)]
+    set text [read $file]
+    close $file
+    lappend passes "whole: [regexp -all -line {^violation type} $text] on [llength [lsort -unique [regexp -all -inline {net:[^\s]+} $text]]] nets"
 }
 puts $report "router passes: [join $passes {, }]"
 source $::env(TRIAL_WIRING_CHECK)
