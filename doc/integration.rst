@@ -468,6 +468,53 @@ The spare registers count in the chain lengths below and in the clock
 figures, and sign-off times their shift paths like those of any other
 chain stage, through the case analysis above.
 
+Release 1.6, the 1.3 GHz grade
+------------------------------
+
+Release 1.6 is a faster speed grade of release 1.5. The outline (354.812
+um by 343.38 um), the pins with their edges, layers and places, the ports
+and their order, the function, the registers, the ring map and REVISION
+(0x0102) are those of release 1.5, so the chip's floorplan takes the
+unit without change. The same layout serves two grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - core clock period
+     - setup at SS, top / tile
+     - power at TT on the workload
+   * - 1.3 GHz, for HBM3 at 5.2 Gb/s
+     - 769 ps
+     - +42.7 / +8.5 ps
+     - 228.4 mW
+   * - 1.2 GHz, for HBM3 at 4.8 Gb/s
+     - 833 ps
+     - +45.1 / +24.8 ps
+     - 211.9 mW
+
+Hold at FF is +10.5 ps at the top and +10.8 ps in the tile at both
+grades. The ring clock stays at 200 MHz and scan shift at 100 MHz.
+
+What chip integration does again:
+
+- Time the unit at the chip's grade with the new timing models. The views
+  are one set for both grades, since no arc of the tile's or the top's
+  models depends on the period, and only the clock's period in the chip's
+  own constraints changes between grades. The hand-off's constraint files
+  are written at 769 ps. At 833 ps the unit's own bounds (the resets and
+  the clock crossings, one core period each) are longer, and its port
+  budgets in ps are the same.
+- The port budgets in ps are unchanged (375 ps on A, B and their valids,
+  415 ps on the result credits, 375 ps on the readys, 335 ps on the
+  results, 2.0 ns on the ring), so at 769 ps each port path of the chip has
+  64 ps less than at 833 ps. The port registers stand within 5% of the
+  period of the mean clock arrival, 38.5 ps at 769 ps (32.2 ps measured).
+- The supply: the unit draws 228.4 mW at 1.3 GHz, 8.1% more than at 1.2
+  GHz, at about the same energy a cycle (176 pJ). The static IR drop at
+  1.3 GHz is 1.17% in the top and 0.36% in a tile, 1.53% together, against
+  the 3% budget.
+
 Release 1.5, a new tile outline and a top laid out anew
 --------------------------------------------------------
 

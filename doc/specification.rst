@@ -845,8 +845,9 @@ size down where the smaller cell fits the same site. A move that leaves a
 path under the setup floor at SS, or a pin under the hold floor at FF, is
 taken back, and so is a size move that adds a slew or capacitance violation.
 The floors are set in the flow's timing at global routing, 14 ps in the tile
-and 35 ps in the top, which left +10.0 ps and +39.2 ps of setup at
-sign-off. The
+and 35 ps in the top. At 769 ps they left +8.5 ps and +42.7 ps of setup at
+sign-off, and a tile floor of 8 ps moved the tile's area by under 2 um2
+(run 036), so both stay. The
 tile pads hold again to its margin of 10 ps afterwards, and both levels
 repair hold on the routed layout with extracted wires. Clock buffers and clock gates keep their cells,
 since the trees are balanced as built.

@@ -83,3 +83,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 033,2026-12-22,b090344,top,signoff,43.9,0.0,10.4,,,24972,3871.0,,"top laid out anew on the new tile: planned scan enable tree, port hold from the FF mean, M6 pitch 4.378 um; all checks but drc without --record (28 passed, record failed on cell area, core, die, setup, wire), then --record; drc alone passed; unit 207.70 mW"
 034,2026-12-22,af2c021,tile,signoff,6.0,0.0,10.2,0,0,22335,3163.4,57.3,"release 1.5 run from a clean checkout without --record: SIGNOFF PASS (28 passed, record among them); DEF 8f908f9d, the same as run 032's"
 034,2026-12-22,af2c021,top,signoff,43.9,0.0,10.4,,0,24972,3871.0,,"release 1.5 run from a clean checkout without --record: SIGNOFF PASS (30 passed, drc and record among them); 207.70 mW for the unit; 3303 s for make signoff; hand-off passed, every view changed against release 1.4"
+035,2026-12-22,d95eb55,tile,signoff,-43.9,-4540,10.2,,,22335,3163.4,57.3,"release 1.5's routed layouts timed at 769 ps: tile fails on its lane stages (L3 -44.9 ps), top on one sequencer path (-6.8 ps); flow 10.2 ps pessimistic on tile registers, up to 6.5 ps optimistic on pass-throughs"
+035,2026-12-22,d95eb55,top,signoff,-6.8,-6.8,10.4,,,24972,3871.0,,"release 1.5's top timed at 769 ps: u_sequencer.beat to block_closed; the tile views' min period 814 ps fails at the tile clock pins"
+036,2026-12-22,a4a31f7,tile,final,8.5,0.0,10.8,0,0,22523,3218.2,57.9,"ten tile builds at 769 ps: synthesis for 833 ps closes by SLVT within the window (769 ps: 59.2%); pass-through buffers fixed BUFx6f after repair left them at +3.5 ps; launch share 200 ps, feedthrough 87 ps"
+037,2026-12-22,3f68b0d,top,final,31.3,0.0,12.1,,0,25962,3926.8,,"top at 769 ps: hold census (port class 4,515 of 6,461 buffers), early port clock tried and taken out, port hold 6 ps earlier, scan enable by quadrant (widest net 129.6 x 167.7 um, slew 161 ps)"
+038,2026-12-22,3f68b0d,tile,signoff,8.5,0.0,10.8,0,0,22523,3194.0,57.9,"without --record: 27 passed, record failed on period, max delays and power (12.10 to 13.32 mW); then --record: SIGNOFF PASS"
+038,2026-12-22,80091c5,top,signoff,42.7,0.0,10.5,,0,25962,3926.8,,"without --record: 29 passed with drc, record failed on period, max delays and power (207.70 to 228.42 mW); then --record: SIGNOFF PASS; spare trial routed whole after the router passes swung"

@@ -30,17 +30,17 @@ mxu_top,bench_small_k16_block_cycles,32
 mxu_top,bench_small_k24_block_cycles,32
 mxu_top,bench_small_k8_block_cycles,32
 mxu_top,bench_stall_pct,28
-mxu_top,cell_area_um2,3870.98
+mxu_top,cell_area_um2,3926.82
 mxu_top,core_area_um2,120247
 mxu_top,die_area_um2,121835
 mxu_top,excepted_endpoints,1216
 mxu_top,exceptions,14
-mxu_top,hold_slack_ns,0.010413
-mxu_top,max_delays_ns,1.048
-mxu_top,period_ns,0.833
-mxu_top,power_mw,207.703
-mxu_top,setup_slack_ns,0.043893
+mxu_top,hold_slack_ns,0.010472
+mxu_top,max_delays_ns,0.969
+mxu_top,period_ns,0.769
+mxu_top,power_mw,228.425
+mxu_top,setup_slack_ns,0.042743
 mxu_top,stalled_run_identical,0
-mxu_top,synth_cells,12207
+mxu_top,synth_cells,12200
 mxu_top,timed_endpoints,34784
-mxu_top,wire_length_um,258244
+mxu_top,wire_length_um,259063
