@@ -88,4 +88,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 036,2026-12-22,a4a31f7,tile,final,8.5,0.0,10.8,0,0,22523,3218.2,57.9,"ten tile builds at 769 ps: synthesis for 833 ps closes by SLVT within the window (769 ps: 59.2%); pass-through buffers fixed BUFx6f after repair left them at +3.5 ps; launch share 200 ps, feedthrough 87 ps"
 037,2026-12-22,3f68b0d,top,final,31.3,0.0,12.1,,0,25962,3926.8,,"top at 769 ps: hold census (port class 4,515 of 6,461 buffers), early port clock tried and taken out, port hold 6 ps earlier, scan enable by quadrant (widest net 129.6 x 167.7 um, slew 161 ps)"
 038,2026-12-22,3f68b0d,tile,signoff,8.5,0.0,10.8,0,0,22523,3194.0,57.9,"without --record: 27 passed, record failed on period, max delays and power (12.10 to 13.32 mW); then --record: SIGNOFF PASS"
-038,2026-12-22,80091c5,top,signoff,42.7,0.0,10.5,,0,25962,3926.8,,"without --record: 29 passed with drc, record failed on period, max delays and power (207.70 to 228.42 mW); then --record: SIGNOFF PASS; spare trial routed whole after the router passes swung"
+038,2026-12-22,3f68b0d,top,signoff,42.7,0.0,10.5,,0,25962,3926.8,,"without --record: 29 passed with drc, record failed on period, max delays and power (207.70 to 228.42 mW); then --record: SIGNOFF PASS; spare trial routed whole after the router passes swung"
