@@ -29,6 +29,7 @@ def main():
     rows = []
     clocks = []
     failures = []
+    notes = []
     for path in arguments.sessions:
         if not Path(path).is_file():
             failures.append(f"{path} is missing")
@@ -44,9 +45,16 @@ def main():
                          session[f"{check}_path"]))
             if plain < 0:
                 failures.append(f"{session['view']} {session['mode']} {session['corner']} {check} {plain:.1f} ps")
-            if difference is not None and abs(difference) > arguments.tolerance_ps:
+            # A plain figure above sign-off's would promise the chip team slack that sign-off does not
+            # give, and fails. One below it errs on the safe side: the place-and-route tool's timer
+            # reads some conditional arcs of the kit's AO and OA cells slower than sign-off (OA332x1
+            # A2 to Y by 6 ps in release 1.6), so such a figure is noted, not failed.
+            if difference is not None and difference > arguments.tolerance_ps:
                 failures.append(f"{session['mode']} {session['corner']} {check} differs from sign-off "
                                 f"by {difference:+.1f} ps")
+            elif difference is not None and difference < -arguments.tolerance_ps:
+                notes.append(f"note: {session['mode']} {session['corner']} {check} reads {-difference:.1f} ps "
+                             f"under sign-off, on the safe side")
             if session["view"] == "model" and signed is None:
                 failures.append(f"the sign-off report has no {key}")
         if session["view"] == "flat":
@@ -64,7 +72,8 @@ def main():
         " times it.",
         "# view flat: the tile's netlist and parasitics in each of the sixteen copies, with the flat"
         " constraints; the sign-off run has no such figure.",
-        f"# A model figure may differ from the sign-off one by at most {arguments.tolerance_ps:.1f} ps.",
+        f"# A model figure may stand above the sign-off one by at most {arguments.tolerance_ps:.1f} ps;"
+        " one further below it is noted.",
         "",
         f"{'view':6} {'mode':6} {'corner':6} {'check':6} {'plain ps':>9} {'sign-off ps':>12} {'diff ps':>8}  worst path",
     ]
@@ -89,7 +98,7 @@ def main():
                                     f" {arguments.insertion_limit_ps:.0f} ps")
                 if skew > arguments.skew_limit_ps:
                     failures.append(f"flat {mode} SS clock skew {skew:.1f} ps over {arguments.skew_limit_ps:.0f} ps")
-    lines += [""] + [f"FAIL {failure}" for failure in failures] + (["PASS"] if not failures else [])
+    lines += [""] + notes + [f"FAIL {failure}" for failure in failures] + (["PASS"] if not failures else [])
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     sys.exit(1 if failures else 0)
