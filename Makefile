@@ -79,9 +79,13 @@ signoff:
 # with its own output folder, and the unit's power held to its ceiling at
 # that period. The IR drop is judged at 769 ps, where the current is
 # higher. The tile's views are the same for both grades, since their
-# arcs do not depend on the period. A run of part of the checks leaves the
-# tiles out of the top's power, since only a whole tile run can vouch for
-# the tile, so the targets add sixteen tiles of the tile's run at 833 ps.
+# arcs do not depend on the period. Sign-off counts a tile with the power
+# of the tile's run that the top names (tile_report) only if that run is
+# whole and passed; by default it names the whole run at 769 ps, which
+# would put 769 ps tiles into an 833 ps unit (run 040). The top's run at
+# 833 ps names the tile's run at 833 ps, a run of part of the checks, so
+# the top counts no tile power; the targets add sixteen tiles of that
+# run's and fail if the top had counted any other.
 GRADE_833 := MXU_CORE_PERIOD=833 signoff run
 GRADE_833_CHECKS := --only timing,power -D bench_period=0.833 -j $(THREADS)
 
@@ -91,7 +95,7 @@ signoff-833:
 	$(GRADE_833) signoff/mxu_tile.toml $(GRADE_833_CHECKS) --out build/signoff/mxu_tile-833 \
 		> build/checks/signoff_mxu_tile-833.log 2>&1 || { tail -20 build/checks/signoff_mxu_tile-833.log; false; }
 	tail -2 build/checks/signoff_mxu_tile-833.log
-	$(GRADE_833) signoff/mxu_top.toml $(GRADE_833_CHECKS) \
+	$(GRADE_833) signoff/mxu_top.toml $(GRADE_833_CHECKS) -D tile_report=build/signoff/mxu_tile-833/report.json \
 		--out build/signoff/mxu_top-833 > build/checks/signoff_mxu_top-833.log 2>&1 \
 		|| { tail -20 build/checks/signoff_mxu_top-833.log; false; }
 	tail -2 build/checks/signoff_mxu_top-833.log

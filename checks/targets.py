@@ -55,18 +55,27 @@ def figures_of(report_path, names):
 
 
 def unit_power(report_path, tile_report_path, tiles):
-    """The unit's power and period. A run of part of the checks leaves the
-    tiles' power out of the top's figure; it is then added from the tile's
-    own run, one copy for each tile, as a whole run adds it."""
+    """The unit's power and period. A whole run of the top adds each tile's
+    power from the tile's own run. Given the tile's run (--tile-power), the
+    tiles' share of the top's figure must equal that many copies of it, so
+    that a top timed at one period cannot carry tiles powered at another;
+    a run of part of the checks that left the tiles out gets them added."""
     figures = figures_of(report_path, ("power_mw", "period_ns"))
-    if figures.get("macro_power_mw"):
-        return figures["power_mw"], figures["period_ns"], ""
+    macro = figures.get("macro_power_mw") or 0.0
     if not tile_report_path:
-        raise ValueError(f"{report_path}: the power holds no tile's power (macro_power_mw)")
+        if not macro:
+            raise ValueError(f"{report_path}: the power holds no tile's power (macro_power_mw)")
+        return figures["power_mw"], figures["period_ns"], ""
     tile = figures_of(tile_report_path, ("power_mw", "period_ns"))
     if abs(tile["period_ns"] - figures["period_ns"]) > 1e-6:
         raise ValueError(f"{tile_report_path}: the tile ran at {tile['period_ns']} ns, the top at {figures['period_ns']} ns")
-    power = figures["power_mw"] + tiles * tile["power_mw"]
+    expected = tiles * tile["power_mw"]
+    if macro:
+        if abs(macro - expected) > 0.001 * expected:
+            raise ValueError(f"{report_path}: its tiles draw {macro:.2f} mW, but {tiles} tiles of "
+                             f"{tile_report_path} at {tile['period_ns']} ns draw {expected:.2f} mW")
+        return figures["power_mw"], figures["period_ns"], f", {tiles} tiles of {tile['power_mw']:.3f} mW included"
+    power = figures["power_mw"] + expected
     note = f", the top's {figures['power_mw']:.2f} mW and {tiles} tiles of {tile['power_mw']:.3f} mW"
     return power, figures["period_ns"], note
 

@@ -10,7 +10,7 @@ recovery of release 1.4 was planned, R26 to R37 when the plan of
 release 1.5 (the tile's outline sized again and the top laid out anew) was
 read by a fresh reviewer who had only the requirements and the changed
 plan, and R38 to R50 when the plan of release 1.6 (the 1.3 GHz grade in
-release 1.5's outlines) was read in the same way, R49 and R50 coming from
+release 1.5's outlines) was read in the same way, R49 to R51 coming from
 its runs. Each finding below was shown
 by a concrete case. The table gives the case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
@@ -546,3 +546,16 @@ alone with ``+test=NAME``.
      - The flat checks of ``make signoff`` read sign-off's netlists and
        parasitics of both levels.
      - Runs 035 and 038, and the flat checks of the release run.
+   * - R51
+     - The top's run at the 1.2 GHz grade took each tile's power from the
+       tile's whole run, which is at 769 ps, since sign-off counts a
+       hardened block with its own run's power: the unit read 227.31 mW at
+       833 ps, the top's own 14.14 mW at 833 ps and sixteen tiles of
+       13.323 mW at 769 ps, where the tile's run at 833 ps gives
+       12.359 mW.
+     - moderate
+     - The top's run names the tile's run whose power it counts
+       (``tile_report``), the 1.2 GHz run names the tile's run at 833 ps,
+       and the targets fail when the tiles' share of the unit's power is
+       not sixteen copies of the tile's run at the top's period.
+     - Run 040 (the fault), runs 041 and 042.

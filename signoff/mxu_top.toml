@@ -5,9 +5,13 @@ patience = 4
 # The routed tile's views; an early run before the tile is routed takes the
 # placed tile's views with -D tile_views=build/mxu_tile/views. The power
 # workload runs at the speed grade's period (bench_period, in ns), since
-# sign-off times the workload's power at the constraints' period.
+# sign-off times the workload's power at the constraints' period. Each tile
+# counts with the power of the tile's run named by tile_report, if that run
+# passed whole; the 1.2 GHz run names the tile's run at 833 ps (Makefile,
+# signoff-833).
 [vars]
 tile_views = "build/mxu_tile/views_final"
+tile_report = "build/signoff/mxu_tile/report.json"
 bench_period = "0.769"
 
 [files]
@@ -28,6 +32,7 @@ name = "mxu_tile"
 lef = "$tile_views/mxu_tile.lef"
 gds = "build/mxu_tile/mxu_tile.gds"
 lib = { slow = "$tile_views/mxu_tile_ss.lib", typical = "$tile_views/mxu_tile_tt.lib", fast = "$tile_views/mxu_tile_ff.lib" }
+report = "$tile_report"
 
 [[crossing]]
 scheme = "synchroniser"
