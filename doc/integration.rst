@@ -26,7 +26,7 @@ targets in turn:
   the figures with the top's sign-off run, writes the manifest and checks
   it.
 
-.. list-table:: Hand-off of release 1.5 (commit ``af2c021``, run 034)
+.. list-table:: Hand-off of release 1.6 (commit ``097d1b4``, run 042)
    :header-rows: 1
 
    * - view
@@ -36,24 +36,24 @@ targets in turn:
    * - layout
      - ``mxu_top.gds`` (tiles merged), ``mxu_tile.gds``
      -
-     - the flow, signed off in run 034
+     - the flow, signed off in run 042
    * - abstract
      - ``mxu_top.lef``, ``mxu_tile.lef``
      -
-     - ``make handoff`` and ``tile-handoff`` from the routed layouts of run 034
+     - ``make handoff`` and ``tile-handoff`` from the routed layouts of run 042
    * - timing model of the tile
      - ``mxu_tile_ss.lib``, ``mxu_tile_tt.lib``, ``mxu_tile_ff.lib``
      - SS, TT, FF
-     - ``tile-handoff`` from the tile's sign-off parasitics of run 034
+     - ``tile-handoff`` from the tile's sign-off parasitics of run 042
    * - routed netlists with scan
      - ``mxu_top.v``, ``mxu_tile.v``
      -
-     - the sign-off runs of run 034
+     - the sign-off runs of run 042
    * - parasitics
      - ``mxu_top_CORNER.spef``, ``mxu_tile_CORNER.spef`` (``ss``, ``tt``,
        ``ff``)
      - SS, TT, FF
-     - the sign-off runs of run 034
+     - the sign-off runs of run 042
    * - constraints
      - ``mxu_top_MODE_CORNER.sdc``, ``mxu_tile_MODE_CORNER.sdc`` (``func``
        or ``shift``, then ``ss``, ``tt`` or ``ff``)
@@ -98,20 +98,21 @@ top's run merged or read another tile view than the one handed off, or when
 the constraints differ from those that the sign-off runs read, or a spare
 list comes from another DEF than its level's sign-off run read.
 
-The release 1.5 hand-off was made by ``make handoff`` after run 034, the
-``make signoff`` of commit ``af2c021`` from a clean checkout, in which both
-levels passed sign-off. ``handoff-check`` passed. The manifest marks each
-file as changed or the same against the content of release 1.4's hand-off
-as run 031 made it again with the flat constraints
-(``runs/031-handoff-content.txt``), with the dates that GDS and SPEF
-writers stamp in left out. Every view of both levels changed
-(``runs/034-handoff-manifest.txt``, section "Release 1.5, a new tile
-outline and a top laid out anew"). The figures below come from run 034
-unless they name another run. Release 1.4 (commit ``dc8426d``, run 030) is
-the previous hand-off, release 1.3 (commit ``760b55d``, run 025) the one
+The release 1.6 hand-off was made by ``make handoff`` after run 042, the
+``make signoff`` of a clean checkout in which both levels passed sign-off.
+``handoff-check`` passed. The manifest marks each file as changed or the
+same against the content of release 1.5's hand-off
+(``runs/034-handoff-content.txt``), with the dates that GDS and SPEF
+writers stamp in left out. Every view changed but the tile's abstract,
+since the tile's outline and pins are release 1.5's
+(``runs/042-handoff-manifest.txt``). The views are one set for both speed
+grades (section "Release 1.6, the 1.3 GHz grade"), and the constraint
+files are written at 769 ps. The figures below come from run 042 unless
+they name another run. Release 1.5 (commit ``af2c021``, run 034) is the
+previous hand-off, release 1.4 (commit ``dc8426d``, run 030) the one
 before.
 
-.. list-table:: Plain timing session on the hand-off files against the top's sign-off, run 034
+.. list-table:: Plain timing session on the hand-off files against the top's sign-off, run 042
    :header-rows: 1
 
    * - mode, corner
@@ -120,34 +121,38 @@ before.
      - sign-off
    * - func, SS
      - setup
-     - +43.9 ps
-     - +43.9 ps
+     - +37.5 ps
+     - +42.7 ps
    * - func, FF
      - hold
+     - +10.3 ps
      - +10.5 ps
-     - +10.4 ps
    * - shift, SS
      - setup
-     - +94.7 ps
-     - +94.7 ps
+     - +92.8 ps
+     - +93.2 ps
    * - shift, FF
      - hold
+     - +10.3 ps
      - +10.5 ps
-     - +10.4 ps
 
 The session reads the kit's stock clock gate models, which sign-off reads
 with one timing condition removed, and can take another reference register
-at the same mean, so a figure can differ by a few tenths of a ps. With the
-tile's netlist and parasitics in place of its timing model, the session
-gives +19.1 ps of setup at SS, inside a tile, and +10.2 ps of hold at FF,
-on a scan shift path inside a tile. The flat session reads the flat
-constraints (section "Constraints"), and its clock table gives 508.6 ps of
-insertion and 58.8 ps of skew at SS, and 335.2 ps and 47.0 ps at FF, in
-both modes, with no register unclocked (``runs/034-handoff-timing.txt``).
-The check fails on an infinite insertion or skew at any corner, and on one
-over the limits of section "Clock" at SS. Until run 031 the session read
-the top's files alone, and the func-mode skew read ``inf`` because the
-tiles' 512 spare registers had no clock.
+at the same mean, so a figure can differ by a few tenths of a ps. Its timer
+also reads some conditional arcs of the kit's AO and OA cells slower than
+sign-off's: OA332x1 from A2 to Y by 6 ps on the path from
+``u_a_control.read_pointer`` to ``g_west[3].u_a_slice.launch_data[120]``,
+which sign-off reads at +45.0 ps, so the session's func SS setup stands
+5.2 ps under sign-off's. The check fails a plain figure more than 2 ps
+above sign-off's, and notes one below it. With the tile's netlist and
+parasitics in place of its timing model, the session gives +8.3 ps of
+setup at SS, inside a tile (L3), and +10.3 ps of hold at FF. The flat
+session reads the flat constraints (section "Constraints"), and its clock
+table gives 514.1 ps of insertion and 61.2 ps of skew at SS, and 339.4 ps
+and 48.9 ps at FF, in both modes, with no register unclocked
+(``runs/042-handoff-timing.txt``). The check fails on an infinite
+insertion or skew at any corner, and on one over the limits of section
+"Clock" at SS.
 
 Constraints
 -----------
@@ -176,7 +181,7 @@ which hold the enables of the tiles' spare clock gates at 1
 (``u_tile_r0_c0/spare_g00_gate_0/ENA`` and the rest, section "Spare
 cells"). The project's flat checks read the same constraints.
 
-.. list-table:: Mean clock arrival at the top's registers, hand-off constraints, run 034
+.. list-table:: Mean clock arrival at the top's registers, hand-off constraints, run 042
    :header-rows: 1
 
    * - clock
@@ -184,17 +189,17 @@ cells"). The project's flat checks read the same constraints.
      - TT
      - FF
    * - ``clk``
-     - 452.8 ps
-     - 352.3 ps
-     - 295.1 ps
+     - 456.7 ps
+     - 355.4 ps
+     - 297.7 ps
    * - ``ring_clk``
-     - 216.8 ps
-     - 161.1 ps
-     - 129.3 ps
+     - 273.0 ps
+     - 210.4 ps
+     - 173.8 ps
 
-The input port registers stand within 31.4 ps of the mean of ``clk`` at
-SS, 27.0 ps at TT and 24.9 ps at FF (sign-off's ``clocks`` check, limit
-41.65 ps).
+The input port registers stand within 32.2 ps of the mean of ``clk`` at
+SS, 27.5 ps at TT and 25.3 ps at FF (sign-off's ``clocks`` check, limit
+5% of the period, 38.45 ps at 769 ps).
 
 .. list-table:: Port budgets, maximum delay from that mean
    :header-rows: 1
@@ -232,14 +237,16 @@ SS, 27.0 ps at TT and 24.9 ps at FF (sign-off's ``clocks`` check, limit
      - 100 ps
      - 4.0 ns
 
-Every minimum delay is 0 ps. The periods are 833 ps for ``clk`` and 5.0 ns
-for ``ring_clk`` in func, and 10 ns for both in shift. Setup uncertainty is
+Every minimum delay is 0 ps. The periods are 769 ps for ``clk`` (the
+1.3 GHz grade; 833 ps for the 1.2 GHz grade) and 5.0 ns for ``ring_clk``
+in func, and 10 ns for both in shift. Setup uncertainty is
 25 ps and hold uncertainty 8 ps, with 5% early and late derates on cells and
 nets. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 6 fF.
-``rst_n`` and ``ring_rst_n`` are asynchronous, and each is bounded to 833 ps
-from its pin to its synchronizer with no hold check. The configuration
-crossing between the two clocks is bounded to 833 ps in each direction, also
-with no hold check.
+``rst_n`` and ``ring_rst_n`` are asynchronous, and each is bounded to one
+core period (769 ps in the hand-off's files) from its pin to its
+synchronizer with no hold check. The configuration crossing between the
+two clocks is bounded to one core period in each direction, also with no
+hold check.
 
 The feeders and the receiver must be clocked from the same spine as
 ``clk``, within these limits, for the budgets to hold.
@@ -251,29 +258,30 @@ Clock
 (x = 344.796 um), where the cluster's clock spine ends. ``ring_clk`` is on
 M5 at the south edge at x = 20.22 um.
 
-.. list-table:: Insertion delay of ``clk``, flat over every register of both levels, run 034
+.. list-table:: Insertion delay of ``clk``, flat over every register of both levels, run 042
    :header-rows: 1
 
    * - corner
      - insertion (latest arrival)
      - skew
-     - with the sign-off parasitics (hand-off session)
+     - hand-off session
    * - SS
-     - 508.0 ps
-     - 58.8 ps
-     - 508.6 ps, 58.8 ps
+     - 514.1 ps
+     - 61.2 ps
+     - 514.1 ps, 61.2 ps
    * - FF
-     - 333.9 ps
-     - 46.4 ps
-     - 335.2 ps, 47.0 ps
+     - 339.4 ps
+     - 48.9 ps
+     - 339.4 ps, 48.9 ps
 
 The specification allows 600 ps of insertion and 100 ps of skew at SS, skew
-being the spread of the late arrivals. With the early derate on the
-earliest register and the late one on the latest, the spread reads 115.6 ps
-at SS. The tiles' clock pins see 280.2 to 294.7 ps of the insertion at SS,
-tile rows 1 and 3 about 13 ps after rows 0 and 2, and each tile adds up to
-about 204 ps from its pin to its latest register. The H-tree's buffers are
-fixed, and a metal-only change leaves the tree as it is.
+being the spread of the late arrivals. Both columns read sign-off's
+parasitics. With the early derate on the earliest register and the late
+one on the latest, the spread reads 117.9 ps at SS. The tiles' clock pins
+see 287.7 to 303.3 ps of the insertion at SS, tile rows 1 and 3 about
+13 ps after rows 0 and 2, and each tile adds up to about 199 ps from its
+pin to its latest register. The H-tree's buffers are fixed, and a
+metal-only change leaves the tree as it is.
 
 Resets
 ------
@@ -334,7 +342,7 @@ Scan is full scan with synchronous resets. ``scan_en`` at 1 selects shift on
 every flop and opens every clock gate. Shift runs at 100 MHz on both clocks
 with the 4.0 ns port budgets above. In func ``scan_en`` must be held at 0.
 
-.. list-table:: Chains of the top, hand-off of run 034
+.. list-table:: Chains of the top, hand-off of run 042
    :header-rows: 1
 
    * - chains
@@ -381,7 +389,7 @@ every spare cell with its group, master, place and orientation in
 ``mxu_tile_spares.txt`` and ``mxu_top_spares.txt``, made from the routed
 DEF that each level's sign-off run read.
 
-.. list-table:: Spare cells, release 1.4
+.. list-table:: Spare cells, release 1.6
    :header-rows: 1
 
    * - level
@@ -390,17 +398,17 @@ DEF that each level's sign-off run read.
      - where
    * - ``mxu_tile`` (in each of the sixteen tiles)
      - 16
-     - 336, 1.5% of the tile's cells
+     - 336, 1.49% of the tile's cells
      - a 4 by 4 grid over the core, one group every 19 um
    * - ``mxu_top``
      - 20
-     - 420, 1.5% of the top's cells
+     - 420, 1.62% of the top's cells
      - three in the sequencer corner, four in the west strip and five in
        the east strip (one beside each tile row, and one at mid-height by
        the result registers), four each in the north and south strips (one
        beside each tile column)
 
-In releases 1.3 and 1.4 every spare of both levels is free. Release 1.2
+From release 1.3 on, every spare of both levels is free. Release 1.2
 used nine of the top's spares on release 1.1's layout (section "Release
 1.2, a metal-only change"). The hand-off's list leaves out any used spare and names
 it in its header.
@@ -510,7 +518,7 @@ What chip integration does again:
   results, 2.0 ns on the ring), so at 769 ps each port path of the chip has
   64 ps less than at 833 ps. The port registers stand within 5% of the
   period of the mean clock arrival, 38.5 ps at 769 ps (32.2 ps measured).
-- The supply: the unit draws 228.4 mW at 1.3 GHz, 8.1% more than at 1.2
+- The supply: the unit draws 228.4 mW at 1.3 GHz, 7.8% more than at 1.2
   GHz, at about the same energy a cycle (176 pJ). The static IR drop at
   1.3 GHz is 1.17% in the top and 0.36% in a tile, 1.53% together, against
   the 3% budget.
@@ -774,15 +782,15 @@ staggered by 21 um, as many as the unit holds:
      - 64, an 8 by 8 array
      - (33.08, 33.0) um to (327.08, 327.0) um
 
-Release 1.4's unit held a ninth row of VDD bumps at y = 348 um, which lies
-off the smaller unit. The top's sign-off run gives 207.7 mW on the
-workload bench at TT and 0.70 V, of which 193.7 mW is the sixteen tiles at
-12.10 mW each (release 1.4: 210.1 mW, tiles at 12.22 mW). That is about
-297 mA in each supply, 4.1 mA for each VDD point and 4.6 mA for each VSS
-point on average. Both levels hold RVT cells besides LVT and SLVT, so the
-chip's power and timing analysis reads all three threshold libraries.
+The top's sign-off run gives 228.4 mW on the workload bench at TT and
+0.70 V at 769 ps, of which 213.2 mW is the sixteen tiles at 13.32 mW each,
+and 211.9 mW at 833 ps, of which 197.7 mW is the tiles at 12.36 mW
+(release 1.5: 207.7 mW at 833 ps). At 769 ps that is about 326 mA in each
+supply, 4.5 mA for each VDD point and 5.1 mA for each VSS point on
+average. Both levels hold RVT cells besides LVT and SLVT, so the chip's
+power and timing analysis reads all three threshold libraries.
 
-.. list-table:: Static IR drop, budget and sign-off figure
+.. list-table:: Static IR drop at 769 ps, budget and sign-off figure
    :header-rows: 1
 
    * - level
@@ -791,36 +799,42 @@ chip's power and timing analysis reads all three threshold libraries.
      - run
    * - tile
      - 1%
-     - 0.24% VDD, 0.27% VSS
-     - run 034
+     - 0.36% VDD, 0.29% VSS
+     - run 042
    * - top, with each tile at its own run's power
      - 2%
-     - 0.98% VDD, 1.06% VSS
-     - run 034
+     - 1.08% VDD, 1.17% VSS
+     - run 042
    * - both together
      - 3%
-     - 1.33%
-     - run 034
+     - 1.53%
+     - run 042
+
+The IR drop is judged at 769 ps only, where the current is higher; the
+1.2 GHz run times and powers the same layouts and runs no IR check.
 
 Open items and thin margins
 ---------------------------
 
-Nothing is pending. The thinnest margins are these:
+Nothing is pending. The thinnest margins are these, at 769 ps:
 
-- Setup at SS: +6.0 ps inside the tile, on the operand feedthrough
-  ``a_in[80]`` to ``a_out[80]``, and +7.6 ps in flat timing with the flow's
-  parasitics, on a lane path inside a tile (+19.1 ps with the sign-off
-  parasitics in the hand-off's flat session). The top keeps +43.9 ps.
-- Hold at FF: +10.2 ps inside the tile, +10.4 ps at the top (a B input
-  port into its port register), +9.6 ps in flat timing of both levels
-  with the flow's parasitics, also the stall report's worst at FF.
-- The tile clock pins arrive over 14.5 ps at SS (280.2 to 294.7 ps in the
+- Setup at SS: +8.5 ps inside the tile, on a lane path from
+  ``l2_carry_d`` to ``l3_leading_zeros`` (L3), and +8.3 ps on the same
+  path in flat timing with sign-off's parasitics. The tile's
+  pass-throughs keep +11.8 ps (``drain_in[63]`` to ``drain_out[63]``),
+  and the top +42.7 ps (``a_data[481]`` into its port register).
+- Hold at FF: +10.8 ps inside the tile (``a_in[57]`` into its T0
+  register), +10.5 ps at the top and +10.3 ps flat, both on an A port
+  register into its launch register, also the stall report's worst at
+  FF.
+- The tile clock pins arrive over 15.6 ps at SS (287.7 to 303.3 ps in the
   flat clock report), most of it the step between tile rows that the
-  H-tree has by construction. The flat skew of 58.8 ps includes it, and
-  18 ps of skew inside the tile.
-- The scan enable's last trunk level spans the die, and its far buffer
-  input sees 279 ps of slew at SS against the limit of 320 ps. The enable
-  is static in both modes.
+  H-tree has by construction. The flat skew of 61.2 ps includes it.
+- The tile's routed utilization is 57.87%, 0.13 points under the window's
+  ceiling of 58.0%, so a change that adds area to the tile has to recover
+  it elsewhere in the tile.
+- The hand-off's plain timing session reads func setup at SS 5.2 ps under
+  sign-off (section "Hand-off views"), on the safe side.
 - A metal-only change at the top has to route again, until none is left,
   the port nets that the router opens near the die's edge at the end of a
   pass (section "Spare cells").

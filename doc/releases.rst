@@ -17,6 +17,12 @@ whose record is in ``runs/``.
      - RTL from
      - release run
      - what it changed
+   * - 1.6
+     - ``097d1b4``
+     - ``fccecca``
+     - 042
+     - the 1.3 GHz grade (769 ps) in release 1.5's outlines, the same
+       function
    * - 1.5
      - ``af2c021``
      - ``fccecca``
@@ -61,6 +67,168 @@ had nothing to judge at either level. ``antenna`` (both levels) and
 ``macros`` and ``levels`` (tile) were not applicable for the reasons given
 under release 1.4. Each section gives the other checks that sign-off gave
 as not applicable.
+
+Release 1.6
+-----------
+
+Release 1.6 is a faster speed grade of release 1.5: the same RTL, ports,
+pins, edges, outlines and REVISION (0x0102), signed off at a core period
+of 769 ps (1.3 GHz), with the same layout timed again at 833 ps for the
+1.2 GHz grade. The testbench and its cases are unchanged. Its figures come
+from run 042 at commit ``097d1b4``, ``make signoff`` on a clean checkout
+followed by ``make signoff-833`` for the 1.2 GHz grade and ``make
+handoff``. Run 039, the first release run at ``3d8b749``, built the same
+layouts; its 1.2 GHz run (run 040) had counted sixteen tiles at 769 ps
+into the unit's power at 833 ps (227.31 mW), which ``097d1b4`` fixes
+(design review R51).
+Release 1.5's layouts read -43.9 ps in the tile and -6.8 ps in the top at
+769 ps (run 035).
+
+What changed:
+
+- The speed grade is one value, ``constraints/grade.tcl``, which sets the
+  period and the budgets that follow it in both levels' constraints, the
+  stall report and the stages' stamps. It stops a run on a period that is
+  not a whole number of ps.
+- The budgets at 769 ps: T0 arrival 461 ps, launch share 200 ps (215 ps
+  before), feedthrough 87 ps (95 ps), drain register to pin 200 ps, port
+  registers within 38.5 ps of the mean (*Mugwort-MXU specification*,
+  section "Budgets").
+- The tile is mapped for 833 ps and closes 769 ps by threshold: its SLVT
+  share rises from 13.9% to 18.9%, and its utilization from 57.32% to
+  57.87%. Mapped for 769 ps it came out at 59.2% (run 036).
+- Both port buffers of every pass-through are fixed BUFx6f cells in SLVT,
+  and the flow's feedthrough bound is 10 ps shorter than sign-off's, since
+  the flow reads the pass-throughs faster and repair had left the slowest
+  at +3.5 ps (run 036).
+- The flat checks read sign-off's parasitics; the flow's extraction read
+  the tile's lane paths 11.5 ps slower (run 035).
+- The top keeps its clock plan. Its port hold is counted 6 ps earlier than
+  sign-off's, and its scan enable tree gives each quadrant its own trunk,
+  so that no net spans more than a quadrant (worst slew 161 ps at SS, 279
+  ps before). The hold buffer census by path class is ``make
+  top-hold-census`` (run 037).
+- The power workload runs at the grade's period, and the targets hold the
+  unit to 231.0 mW at 833 ps, the same energy a cycle at any period. The
+  spare trial routes a change again whole when the router's passes do not
+  close it (run 038).
+
+Power at TT on the workload, release 1.5 at 833 ps against release 1.6 at
+833 ps and at 769 ps (``checks/power_breakdown.py``, which ``make
+power-breakdown`` runs, on run 034 and on run 042's runs at 833 ps and
+769 ps).
+At one period the new layout costs 0.26 mW a tile, 4.2 mW a unit, and the
+shorter period the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile, by function
+     - 1.5, 833 ps
+     - 1.6, 833 ps
+     - 1.6, 769 ps
+   * - lane stages and accumulators
+     - 8.787
+     - 8.941
+     - 9.633
+   * - clock tree
+     - 1.806
+     - 1.841
+     - 1.991
+   * - pass-throughs and port buffers
+     - 0.596
+     - 0.668
+     - 0.717
+   * - T0 input registers
+     - 0.653
+     - 0.656
+     - 0.708
+   * - hold buffers
+     - 0.123
+     - 0.115
+     - 0.124
+   * - clock gates, drain, spares
+     - 0.138
+     - 0.137
+     - 0.148
+   * - tile, total (leakage)
+     - 12.103 (0.039)
+     - 12.359 (0.052)
+     - 13.323 (0.052)
+   * - unit (top's own)
+     - 207.70 (14.05)
+     - 211.88 (14.14)
+     - 228.42 (15.26)
+
+By class, the new layout's 0.26 mW a tile at one period is threshold and
+sizing on the lane stages (0.15 mW, SLVT 4,258 cells against 3,112),
+sizing of the pass-through buffers (0.07 mW) and the clock tree
+(0.04 mW), against 0.01 mW less in hold buffers. The top's own power at
+833 ps rose from 14.05 to 14.14 mW.
+
+Figures against release 1.5, both timed at their own sign-off period
+(release 1.5 at 833 ps, run 034; release 1.6 at 769 ps, run 042):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5, 833 ps
+     - release 1.6, 769 ps
+   * - tile setup at SS / hold at FF
+     - +6.0 / +10.2 ps
+     - +8.5 / +10.8 ps
+   * - top setup at SS / hold at FF
+     - +43.9 / +10.4 ps
+     - +42.7 / +10.5 ps
+   * - flat setup at SS / hold at FF
+     - +7.6 / +9.6 ps (the flow's parasitics)
+     - +8.3 / +10.3 ps (sign-off's parasitics)
+   * - stall report SS / FF
+     - +43.5 / +9.6 ps
+     - +37.5 / +10.3 ps
+   * - latest T0 input / slowest feedthrough at SS
+     - 409.7 / 68.8 ps (budgets 500 / 95 ps)
+     - 404.6 / 71.1 ps (budgets 461 / 87 ps)
+   * - flat insertion / skew at SS
+     - 508.0 / 58.8 ps
+     - 514.1 / 61.2 ps
+   * - port registers from the mean at SS
+     - 31.4 ps (at most 41.65 ps)
+     - 32.2 ps (at most 38.45 ps)
+   * - IR drop, tile / top / together
+     - 0.27% / 1.06% / 1.33%
+     - 0.36% / 1.17% / 1.53%
+   * - SLVT share, tile / top
+     - 13.9% / 0.4%
+     - 18.9% / 0.6%
+   * - tile utilization
+     - 57.32%
+     - 57.87%
+   * - placed cells, tile / top
+     - 22,335 / 24,972
+     - 22,523 / 25,962
+   * - top hold buffers
+     - 5,321
+     - 6,461
+   * - unit power at TT
+     - 207.70 mW
+     - 228.42 mW (211.88 mW at 833 ps)
+
+Margins lost, and why: the stall report's setup at SS (43.5 to 37.5 ps)
+and the top's setup (43.9 to 42.7 ps) pay for the 64 ps shorter period on
+the top's own paths; flat insertion and skew (+6.1 and +2.4 ps) come with
+the top's new tree build and were not analysed further; the IR drop rises
+with the current at 769 ps; the SLVT share and the tile's utilization rise
+with the threshold and sizing that close 769 ps in the tile; the top's
+hold buffers rise by 1,140, most of them in the port class, which the
+clock plan does not take back (run 037).
+
+The checks that sign-off gives as not applicable are those of release
+1.5: ``frozen`` at both levels (both layouts are new and freeze nothing),
+``antenna`` (the kit has no antenna rules), ``rebuilt`` (no committed
+layout to compare), ``faults`` (none declared), and at the tile
+``macros`` and ``levels`` (no hardened block inside).
 
 Release 1.5
 -----------

@@ -89,3 +89,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,ut
 037,2026-12-22,3f68b0d,top,final,31.3,0.0,12.1,,0,25962,3926.8,,"top at 769 ps: hold census (port class 4,515 of 6,461 buffers), early port clock tried and taken out, port hold 6 ps earlier, scan enable by quadrant (widest net 129.6 x 167.7 um, slew 161 ps)"
 038,2026-12-22,3f68b0d,tile,signoff,8.5,0.0,10.8,0,0,22523,3194.0,57.9,"without --record: 27 passed, record failed on period, max delays and power (12.10 to 13.32 mW); then --record: SIGNOFF PASS"
 038,2026-12-22,3f68b0d,top,signoff,42.7,0.0,10.5,,0,25962,3926.8,,"without --record: 29 passed with drc, record failed on period, max delays and power (207.70 to 228.42 mW); then --record: SIGNOFF PASS; spare trial routed whole after the router passes swung"
+039,2026-12-22,3d8b749,tile,signoff,8.5,0.0,10.8,0,0,22523,3194.0,57.9,"first release 1.6 run from a clean checkout: SIGNOFF PASS (28 passed); DEF md5 4058c7e1, the same as run 038's; hand-off at 425a468 passed, the tile's abstract the same as release 1.5's"
+039,2026-12-22,3d8b749,top,signoff,42.7,0.0,10.5,,0,25962,3926.8,,"first release 1.6 run from a clean checkout: SIGNOFF PASS (30 passed, drc, lock and record among them); DEF md5 7863c8c9; unit 228.42 mW at 769 ps; hand-off timing read 5.2 ps under sign-off on an OA332x1 arc, now noted, not failed"
+040,2026-12-22,425a468,tile,signoff,24.8,0.0,10.8,,,22523,3194.0,,"1.2 GHz grade, timing and power at 833 ps: SIGNOFF PARTIAL (9 passed); 12.359 mW"
+040,2026-12-22,425a468,top,signoff,45.1,0.0,10.5,,,25962,3926.8,,"1.2 GHz grade, timing and power at 833 ps: SIGNOFF PARTIAL (9 passed); unit read 227.31 mW, sixteen tiles of the 769 ps run (13.323 mW) and the top's own 14.14 mW at 833 ps: wrong composition"
+041,2026-12-22,425a468,top,signoff,45.1,0.0,10.5,,,25962,3926.8,,"release 1.6 rebuilt on an empty build cache (SIGNOFF PASS at both levels, the same DEFs); 833 ps repeated run 040; the top at 833 ps naming the tile's 833 ps run counts no tile power, unit 211.88 mW; the new targets check fails run 040's composition"
+042,2026-12-22,097d1b4,tile,signoff,8.5,0.0,10.8,0,0,22523,3194.0,57.9,"release 1.6 run from a clean checkout: SIGNOFF PASS (28 passed, lock and record among them); DEF md5 4058c7e1; at 833 ps +24.8 / +10.8 ps, 12.359 mW"
+042,2026-12-22,097d1b4,top,signoff,42.7,0.0,10.5,,0,25962,3926.8,,"release 1.6 run from a clean checkout: SIGNOFF PASS (30 passed, drc, lock and record among them); DEF md5 7863c8c9; unit 228.42 mW at 769 ps, 211.88 mW at 833 ps; 3169 s for make signoff; hand-off passed, every view changed against release 1.5 but the tile's abstract"
