@@ -80,8 +80,7 @@ followed by ``make signoff-833`` for the 1.2 GHz grade and ``make
 handoff``. Run 039, the first release run at ``3d8b749``, built the same
 layouts; its 1.2 GHz run (run 040) had counted sixteen tiles at 769 ps
 into the unit's power at 833 ps (227.31 mW), which ``097d1b4`` fixes
-(design review R51).
-Release 1.5's layouts read -43.9 ps in the tile and -6.8 ps in the top at
+(design review R51). Release 1.5's layouts read -43.9 ps in the tile and -6.8 ps in the top at
 769 ps (run 035).
 
 What changed:
@@ -96,7 +95,11 @@ What changed:
   section "Budgets").
 - The tile is mapped for 833 ps and closes 769 ps by threshold: its SLVT
   share rises from 13.9% to 18.9%, and its utilization from 57.32% to
-  57.87%. Mapped for 769 ps it came out at 59.2% (run 036).
+  57.87%. Mapped for 769 ps it came out at 59.2% (run 036). Of the
+  tile's 4,258 SLVT cells, 1,428 are in L3 and 1,026 are port buffers;
+  1,319 were made SLVT by synthesis, 2,114 at placement and 818 at the
+  tree stage (``runs/042-area-tile-1.6.txt``, by function and by the
+  step that set the threshold). The top holds 158 SLVT cells (0.6%).
 - Both port buffers of every pass-through are fixed BUFx6f cells in SLVT,
   and the flow's feedthrough bound is 10 ps shorter than sign-off's, since
   the flow reads the pass-throughs faster and repair had left the slowest
@@ -112,6 +115,11 @@ What changed:
   unit to 231.0 mW at 833 ps, the same energy a cycle at any period. The
   spare trial routes a change again whole when the router's passes do not
   close it (run 038).
+- The top's configuration names the tile's run whose power each tile
+  counts with (``tile_report``); the 1.2 GHz run names the tile's run at
+  833 ps, and the targets fail when the tiles' share of the unit's power
+  is not sixteen copies of the tile's run at the top's period (runs 040
+  to 042).
 
 Power at TT on the workload, release 1.5 at 833 ps against release 1.6 at
 833 ps and at 769 ps (``checks/power_breakdown.py``, which ``make
