@@ -80,9 +80,9 @@ signoff:
 # that period. The IR drop is judged at 769 ps, where the current is
 # higher. The tile's views are the same for both grades, since their
 # arcs do not depend on the period. Sign-off counts a tile with the power
-# of the tile's run that the top names (tile_report) only if that run is
-# whole and passed; by default it names the whole run at 769 ps, which
-# would put 769 ps tiles into an 833 ps unit (run 040). The top's run at
+# of the tile's run that the top names (tile_report), but not that of a run
+# of part of the checks (run 041); by default the top names the whole run
+# at 769 ps, which put 769 ps tiles into an 833 ps unit (run 040). The top's run at
 # 833 ps names the tile's run at 833 ps, a run of part of the checks, so
 # the top counts no tile power; the targets add sixteen tiles of that
 # run's and fail if the top had counted any other.

@@ -9,7 +9,7 @@ power recovery of release 1.3 was planned, R22 to R25 while the area
 recovery of release 1.4 was planned, R26 to R37 when the plan of
 release 1.5 (the tile's outline sized again and the top laid out anew) was
 read by a fresh reviewer who had only the requirements and the changed
-plan, and R38 to R50 when the plan of release 1.6 (the 1.3 GHz grade in
+plan, and R38 to R51 when the plan of release 1.6 (the 1.3 GHz grade in
 release 1.5's outlines) was read in the same way, R49 to R51 coming from
 its runs. Each finding below was shown
 by a concrete case. The table gives the case, its severity, the fix now in the

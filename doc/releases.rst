@@ -80,8 +80,8 @@ followed by ``make signoff-833`` for the 1.2 GHz grade and ``make
 handoff``. Run 039, the first release run at ``3d8b749``, built the same
 layouts; its 1.2 GHz run (run 040) had counted sixteen tiles at 769 ps
 into the unit's power at 833 ps (227.31 mW), which ``097d1b4`` fixes
-(design review R51). Release 1.5's layouts read -43.9 ps in the tile and -6.8 ps in the top at
-769 ps (run 035).
+(design review R51). Release 1.5's layouts read -43.9 ps in the tile and
+-6.8 ps in the top at 769 ps (run 035).
 
 What changed:
 

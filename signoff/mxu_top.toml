@@ -6,9 +6,9 @@ patience = 4
 # placed tile's views with -D tile_views=build/mxu_tile/views. The power
 # workload runs at the speed grade's period (bench_period, in ns), since
 # sign-off times the workload's power at the constraints' period. Each tile
-# counts with the power of the tile's run named by tile_report, if that run
-# passed whole; the 1.2 GHz run names the tile's run at 833 ps (Makefile,
-# signoff-833).
+# counts with the power of the tile's run named by tile_report, unless that
+# is a run of part of the checks; the 1.2 GHz run names the tile's run at
+# 833 ps (Makefile, signoff-833).
 [vars]
 tile_views = "build/mxu_tile/views_final"
 tile_report = "build/signoff/mxu_tile/report.json"
