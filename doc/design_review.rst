@@ -172,17 +172,17 @@ alone with ``+test=NAME``.
        eight is dropped.
      - ``test=credit_cap``: credits at a count of eight with no beat leaving.
    * - R15
-     - A credit at a count of eight on the edge a beat leaves. Dropping every
-       credit at eight gives seven, and holding the count at eight or below
-       gives eight, so the bench and the equivalence check have no single
-       answer.
+     - A credit at a count of eight on the edge of a beat's read. Dropping
+       every credit at eight gives seven, and holding the count at eight or
+       below gives eight, so the bench and the equivalence check have no
+       single answer.
      - moderate
      - The credit is dropped, so the count falls to seven. At a count of eight
        the receiver has freed every beat and owes no credit, so any credit
        then is not backed by a beat. For counts 8 to 15, which never occur,
        every credit is dropped as well.
-     - ``test=credit_cap``: credits at a count of eight on the edge a beat
-       leaves.
+     - ``test=credit_cap``: credits at a count of eight on the edge of a
+       beat's read.
    * - R16
      - The receiver pulses ``res_credit`` during the core reset (R1). A pulse
        that reached the counter as the reset ends would be a credit at a
@@ -209,8 +209,8 @@ alone with ``+test=NAME``.
      - moderate
      - REVISION at ring address 5 reads 0x0102, the major release in bits
        15:8 and the minor in 7:0. It is a constant with no reset, writes to it
-       are ignored and forwarded unchanged, and each later metal change sets
-       its own value.
+       are ignored and forwarded unchanged, and a later release that changes
+       the function sets its own value.
      - ``test=revision``: a REVISION read, a write to it, and a read in the
        first ring cycle after the ring reset.
    * - R19

@@ -160,7 +160,9 @@ beat in that cycle. Rows leave in order 0 to 31 of each block, blocks in order.
 ``res_data`` is not defined while ``res_valid`` is 0. After the core reset ends
 the unit holds eight credits. Each beat spends one, and each cycle with
 ``res_credit`` at 1 returns one. ``res_credit`` is ignored during the core
-reset.
+reset. ``res_credit`` at 1 in cycle c is counted at the end of cycle c + 1, on
+the edge of the read of the beat whose ``res_valid`` is in cycle c + 7, and
+that is the meaning of a credit returning in the cycle a result beat is sent.
 
 The count never rises above eight. A credit that returns while the unit holds
 eight is dropped, also in a cycle in which a beat is sent, because the receiver
@@ -339,7 +341,7 @@ Beats for other nodes pass unchanged. During the ring reset
      - read
      - none
      - the function's revision, 15:8 major and 7:0 minor: 0x0102 in
-       releases 1.2, 1.3 and 1.4
+       releases 1.2 to 1.6
    * - 6 to 15
      -
      - read
@@ -352,10 +354,10 @@ refused commit and cleared by the next accepted one.
 REVISION names the revision of the unit's function, so that chip software
 can tell which function it runs: 0x0102 is the function of release 1.2 (a
 credit returned at a count of eight is dropped, and address 5 reads
-REVISION). It changes only with the function. Releases 1.3 and 1.4 are new
-layouts of that same function (1.3 of both levels, 1.4 of the tile), so
-they read 0x0102 too; every base-layer build of one function reads the
-same value, and a release that changes the function changes REVISION with
+REVISION). It changes only with the function. Releases 1.3 to 1.6 are new
+layouts of that same function (1.3, 1.5 and 1.6 of both levels, 1.4 of the
+tile), so they read 0x0102 too; every base-layer build of one function reads
+the same value, and a release that changes the function changes REVISION with
 it. REVISION is a constant in the logic, so it reads the same value in the
 first cycle the node acts after a ring reset. Release 1.1 reads 0 at
 address 5.
@@ -384,6 +386,10 @@ Where requests meet
        transferred when the open transfer closes
    * - a commit while the pending register is full
      - refused, with STATUS bit 2 set; the pending set is unchanged
+   * - a commit on the ring edge on which the pending set moves into the
+       transfer register (with no transfer open, the beat right after an
+       accepted commit)
+     - refused, with STATUS bit 2 set; the pending set moves up
    * - a write to FORMAT or KLEN after a commit
      - changes only the staging registers; the pending and transferred sets
        keep the values copied at their commit

@@ -59,7 +59,7 @@ whose record is in ``runs/``.
 The RTL of each release is the last commit that changed ``rtl/`` before
 it. ``b28f65b`` has the function of ``6fbcd0a``, the first freeze, with one
 comment changed. ``fccecca`` adds the credit drop at a count of eight and
-REVISION, and releases 1.3 to 1.5 changed no RTL.
+REVISION, and releases 1.3 to 1.6 changed no RTL.
 
 In releases 1.0 to 1.3 the sign-off configurations name no committed view
 to compare with a rebuilt one and no fault, so ``rebuilt`` and ``faults``

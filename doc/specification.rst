@@ -20,9 +20,11 @@ Number formats
 Operands are OCP FP8, E4M3 or E5M2, chosen per port by ``fmt_a`` and ``fmt_b``
 (0 is E4M3, 1 is E5M2). Each port also has a signed 5-bit layer bias
 (``bias_a``, ``bias_b``, -16 to +15) that is added to the exponent of every
-operand on that port. The bias is the AdaptivFloat exponent bias of the
-AdaptivFloat paper (section 3.1, "The AdaptivFloat format"). It replaces a
-multiplying scale with one small add per operand, ahead of the exponent compare.
+operand on that port. It shifts the exponent range per layer as the
+AdaptivFloat exponent bias does (AdaptivFloat paper, section 3.1), but it is
+added after the OCP format's own bias, as the table gives, and OCP subnormals
+and special values are kept. It replaces a multiplying scale with one small
+add per operand, ahead of the exponent compare.
 
 Every operand is decoded to a sign ``s``, a 4-bit integer significand ``m`` and
 an exponent ``e``, so that the finite value is ``(-1)^s * m * 2^e``. Both formats
@@ -94,7 +96,8 @@ Special values: the result is the quiet NaN ``0x7FC00000`` when any product is
 NaN, the accumulator is NaN, or infinities of both signs are among the terms
 (products and accumulator). Otherwise it is infinity (``0x7F800000`` with the
 sign of the infinities) when any term is infinity. Only E5M2 operands can bring
-infinity or NaN in, and both are carried to the end of the block.
+infinity in, and operands of either format can bring NaN in. Both are carried
+to the end of the block.
 
 FP32 range
 ~~~~~~~~~~
@@ -239,7 +242,8 @@ this.
 
 Idle advances mean that results never wait for the next block's operands.
 With prompt credits, all 32 result beats of a block leave within 64 cycles of
-the launch of its last beat, whether or not more operands arrive.
+the launch of its last beat, or within 32 cycles of the last result beat of
+the block before, whichever is later, whether or not more operands arrive.
 Reads need only credits, never an advance, and each shadow write waits only on
 reads of results written earlier, so the shadow rule cannot deadlock.
 
@@ -302,21 +306,23 @@ set moves into the transfer register when no transfer is open, and a
 four-phase request and acknowledge handshake carries it to the core domain.
 The transfer register stays unchanged while the handshake is open, so the core
 samples it only after its synchronized request. The core acknowledges once it
-has applied the set, and the node then records the set's tag in APPLIED.
-Software starts a workload with a new set only after it reads back that set's
-tag in APPLIED. The last transferred set stays in the transfer register as the
-committed set.
+has applied the set, and the node records the set's tag in APPLIED when the
+handshake closes, so a read of APPLIED after a STATUS read with bit 1 clear
+returns it. Software starts a workload with a new set only after it reads
+back that set's tag in APPLIED. The last transferred set stays in the transfer
+register as the committed set.
 
 The core's valid flag is brought to the ring domain through a synchronizer.
 Whenever it is 0 and no transfer is open, the node transfers the committed set
 again. At power-up this sends the reset defaults (E4M3 on both ports, biases 0,
 K = 256, tag 0), so the unit runs without any ring write.
 
-REVISION (address 5) identifies the metal revision. Bits 15:8 hold the major
-release and bits 7:0 the minor, and release 1.2 reads 0x0102 (release 1.1
-read 0 there). The value is a constant in the read multiplexer, not a register.
-It has no reset and reads the same in the first cycle the node acts after a
-ring reset. A write to it is ignored and forwarded unchanged like every write.
+REVISION (address 5) identifies the revision of the unit's function. Bits
+15:8 hold the major release and bits 7:0 the minor, and releases 1.2 to 1.6
+read 0x0102 (release 1.1 read 0 there). The value is a constant in the read
+multiplexer, not a register. It has no reset and reads the same in the first
+cycle the node acts after a ring reset. A write to it is ignored and forwarded
+unchanged like every write.
 
 Resets
 ------
